@@ -156,14 +156,28 @@ each product shifted before it is added. E and O are exact in 33 bits. The sub-b
    y[k] = \mathrm{sat}_{24}((E[k] + O[k]) >>> 5), \qquad
    y[31 - k] = \mathrm{sat}_{24}((E[k] - O[k]) >>> 5),
 
-where sat\ :sub:`24` clamps to −2\ :sup:`23` to 2\ :sup:`23` − 1. Band *k* covers 6.4\ *k* to 6.4(*k* + 1) MHz at 409.6 MS/s. The shift of 5 leaves a full-scale tone at a band centre near 2\ :sup:`21.7`, 3.5 dB below saturation, with the project's prototype.
+where sat\ :sub:`24` clamps to −2\ :sup:`23` to 2\ :sup:`23` − 1. Band *k* covers 6.4\ *k* to 6.4(*k* + 1) MHz at 409.6 MS/s. With the project's prototype, a full-scale tone at a band centre peaks at 2\ :sup:`22.5` to 2\ :sup:`22.92` depending on its phase, at worst 0.46 dB below saturation (``model/check_model.py``), and every other band stays at least 80 dB lower.
 
 The transform emits a pair's 64 samples, block A's bands 0 to 31 and then block B's, one per div2 cycle, so a pair's output takes 64 div2 cycles, the length of the next pair.
 
 Prototype
 ^^^^^^^^^
 
-The project's prototype is a 512-tap low-pass filter with its cut-off at a quarter of a band (1/128 of the sample rate), a sinc windowed by a Kaiser window of β = 9, scaled so that its largest tap is 0.95 of full scale. It is written by ``model/prototype.py``. Software loads any 512 taps through the coefficient window.
+The project's prototype is a 512-tap low-pass filter with its cut-off at half a band (1/128 of the sample rate), a sinc windowed by a symmetric Kaiser window of β = 9, scaled so that its largest tap is 0.95 of full scale and rounded half away from zero. The window units apply the same modulation row to every 64-tap segment, while the cosine modulation changes sign from one segment to the next, so the stored taps have every odd segment negated (taps 64 to 127, 192 to 255, and so on). ``model/prototype.py`` writes the coefficient image. Software loads any 512 taps through the coefficient window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the project's prototype (``model/prototype.py``)
+     - Value
+   * - passband ripple, 0 to 1/512 of the sample rate
+     - 0.00051 dB peak to peak
+   * - stopband attenuation, 1/64 to 1/2 of the sample rate
+     - 90.1 dB
+   * - −3 dB and −6 dB points at 409.6 MS/s
+     - 2.780 MHz and 3.200 MHz
+   * - sum of the taps
+     - 1,992,528
 
 Coefficient sets and swap
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -427,7 +441,7 @@ Full scan, eight chains, stitched by location after global placement. A chain ch
 Unit boundaries
 ---------------
 
-Internal resets are active high and synchronous: ``core_reset``, ``div2_reset``, ``div4_reset`` and ``link_reset`` come from ``sbc_clocks``; the hclk logic uses ``hresetn`` directly. A signal that crosses between core_clk, div2_clk and div4_clk is launched from a register and held for a whole period of the slower clock. Its source updates it only on the edge just before a slower edge, using the phase signals, and the destination samples it on that slower edge. Pulses between these clocks are sent as toggles.
+Internal resets are active high and synchronous: ``core_reset``, ``div2_reset``, ``div4_reset`` and ``link_reset`` come from ``sbc_clocks``; the hclk logic uses ``hresetn`` directly. A signal that crosses between core_clk, div2_clk and div4_clk is launched from a register and held for a whole period of the slower clock. Its source loads it only when the matching launch signal is high (``if (div2_launch) band_sample <= ...``), so it changes on the faster edge just before a slower edge and is stable across the slower edge that samples it. Pulses between these clocks are sent as toggles.
 
 Clocks and resets
 ^^^^^^^^^^^^^^^^^
@@ -447,15 +461,15 @@ Clocks and resets
    * - ``window_enable``, ``transform_enable``
      - ``sbc_window``
      - gate enables, core_clk, one cycle early; each is resampled beside its gate
-   * - ``div2_next``
+   * - ``div2_launch``
      - ``sbc_clocks``
-     - core_clk: the next core edge is a div2 rising edge
-   * - ``div4_next``
+     - core_clk: high in each core cycle that begins with a div2 rising edge
+   * - ``div4_launch``
      - ``sbc_clocks``
-     - core_clk: the next core edge is a div4 rising edge
-   * - ``div4_next_div2``
+     - core_clk: high in each core cycle that begins with a div4 rising edge
+   * - ``div4_launch_div2``
      - ``sbc_clocks``
-     - div2_clk: the next div2 edge is a div4 rising edge
+     - div2_clk: high in each div2 cycle that begins with a div4 rising edge
    * - ``core_reset``, ``div2_reset``, ``div4_reset``, ``link_reset``
      - ``sbc_clocks``
      - synchronous resets of each domain
