@@ -232,8 +232,11 @@ def main():
     model = load_model(arguments.model)
     failures = 0
     for check in CHECKS:
-        if arguments.quick and check in (check_transform, check_threshold, check_quantizer, check_frames):
+        if arguments.quick and check in (check_transform, check_threshold, check_frames):
             errors, name = check(model, 100)
+        elif arguments.quick and check is check_quantizer:
+            # the mean-error bound needs a few thousand samples to be steady
+            errors, name = check(model, 5000)
         else:
             errors, name = check(model)
         failures += bool(errors)

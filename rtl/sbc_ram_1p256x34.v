@@ -1,0 +1,19 @@
+module sbc_ram_1p256x34 (
+    input         clk,
+    input         enable,
+    input         write,
+    input  [7:0]  addr,
+    input  [33:0] write_data,
+    output [33:0] read_data
+);
+
+    fakeram7_256x34 u_macro (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (addr),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule
