@@ -155,7 +155,7 @@ The slave decodes ``ahb_haddr[15:0]`` when ``ahb_hsel``, ``ahb_hready`` and ``ah
    * - register access, any time
      - OKAY, no wait state
    * - map or coefficient access while the core is up
-     - OKAY after wait states, about 10 to 40 hclk cycles
+     - OKAY after wait states, about 5 to 40 hclk cycles
    * - map, coefficient or swap access while the core is in reset or not yet configured
      - ERROR
    * - coefficient write, or a swap request, while a swap is pending
@@ -189,7 +189,7 @@ Registers
    * - 0x0008
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x4
      - [0] ``SWAP_PENDING``; [1] ``ACTIVE_SET``, the coefficient SRAM in use; [2] ``CORE_DOWN``, the core is in reset or not yet configured; [8] ``DROP``, [9] ``OVERRUN``, [10] ``SWAP_DONE``: sticky, cleared by writing 1
    * - 0x000C
      - ``BUDGET``
@@ -247,7 +247,7 @@ Registers
      -
      - shadow word (offset − 0x1000) / 8; offset + 0 holds lanes 0 and 1, offset + 4 lanes 2 and 3, lane 0 in bits 15:0. A write at + 0 is staged; a write at + 4 stores the whole 64-bit word. A read returns the half from the SRAM.
 
-The counters and ``FILL`` are copies refreshed by the status handshake every few hundred nanoseconds and wrap at 2\ :sup:`16`. They restart at zero after a core reset. ``irq`` is high while any sticky bit is set together with its enable.
+``CORE_DOWN`` is set while the core is in reset and until the core has taken its configuration after a core reset or after ``hresetn``, which takes a few hundred nanoseconds. A write of ``CTRL`` while it is set takes one wait state, and ends with ERROR, writing nothing, if it requests a swap. The counters and ``FILL`` are copies refreshed by the status handshake every few hundred nanoseconds and wrap at 2\ :sup:`16`. They restart at zero after a core reset. ``irq`` is high while any sticky bit is set together with its enable.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
@@ -261,8 +261,10 @@ Requests that meet
      - the write reaches frame *f* + 1 only if it completes before the read at the start of frame *f*'s first pair; in the same div2 cycle the read goes first; the frame sees the whole old or whole new entry
    * - mask write between two class settings
      - the entry holds the class in ``MAP_CLASS`` at the time of the mask write
-   * - coefficient write while a swap is pending
+   * - coefficient write (either half) while a swap is pending
      - ERROR, the shadow is unchanged; software polls ``SWAP_PENDING``
+   * - coefficient read while a swap is pending
+     - OKAY, the shadow word is returned
    * - second swap request while one is pending
      - joins the pending one; one swap is made
    * - swap request with no samples arriving

@@ -83,7 +83,7 @@ A pair takes 128 core cycles in the window array, so the bank sustains 64 sample
 Input capture and history
 -------------------------
 
-``adc_data`` is a two's complement sample, taken when ``adc_valid`` is high on a core_clk edge. Samples are numbered from 0 after the core reset. Sample *s* is stored in history SRAM *s*\ [5], word {*s*\ [9:6], *s*\ [4:2]}, 16-bit lane *s*\ [1:0], sign-extended to 16 bits. One word is written for every four samples, when lane 3 arrives.
+``adc_data`` is a two's complement sample, taken when ``adc_valid`` is high on a core_clk edge. Samples are numbered from 0 after the core reset, from the first cycle in which ``core_reset`` is low (about four core cycles after ``core_rst_n`` rises). Sample *s* is stored in history SRAM *s*\ [5], word {*s*\ [9:6], *s*\ [4:2]}, 16-bit lane *s*\ [1:0], sign-extended to 16 bits. One word is written for every four samples, when lane 3 arrives.
 
 History that precedes sample 0 reads as zero. A read of a word whose samples all have negative numbers returns zero to the window units, so the first frames after a reset are exact.
 
@@ -305,7 +305,7 @@ Every frame is a whole number of 32-bit words, sent most significant bit first.
      -
      - codes, ⌈8 Σ\ *w* / 32⌉ words, zero padded
 
-A frame is 4 to 142 words long. A frame whose map entry is all empty is the four header words.
+A frame is 4 to 142 words long. A frame whose map entry is all empty is the four header words, with threshold 0 (the search's result when no band is occupied). An occupied band whose allocation is 0 still sends its scale factor.
 
 Output buffer and stream
 ------------------------
@@ -316,7 +316,9 @@ Before a frame's first word is written, ``sbc_packer`` checks that the buffer ha
 
 The write pointer counts 64-bit words and crosses to link_clk in Gray code, one step per word. After a frame's last word, its length in 32-bit words enters an eight-entry length FIFO with its own Gray pointer. ``sbc_stream`` starts a frame only when its length has crossed, sends exactly that many 32-bit words, and asserts ``m_axis_tlast`` on the last one. Its read pointer crosses back in Gray code and gives the fill, in 64-bit words, to the packer and to rate control.
 
-The link of 10 Gb/s (32 bits at 312.5 MHz) sends a 142-word frame in 454 ns, within the 512 ns frame period at the bank rate, so the buffer fills only while the receiver holds ``m_axis_tready`` low. It holds 16,384 bits, eight frames of 2,048 bits.
+The buffer is flushed by a four-phase level handshake, ``flush_req`` from the packer and ``flush_ack`` from the stream side, each through ``sbc_sync``. A core reset raises ``flush_req`` directly. A link reset raises ``link_flush_req``, which the packer answers by raising ``flush_req``. While ``flush_req`` is high the packer writes nothing, drops its partial frame and holds its read-pointer synchronizers in clear. On seeing ``flush_req``, the stream side first finishes the frame already started on the port, waiting for ``m_axis_tready`` if it must (after a link reset there is none). It then clears its read pointers, holds its write-pointer synchronizers in clear, drops ``link_flush_req`` and raises ``flush_ack``. On seeing ``flush_ack`` the packer clears its write pointers and drops ``flush_req``. The stream side then drops ``flush_ack`` and releases its synchronizers, and the packer resumes at the next frame's sync word once it sees ``flush_ack`` low. The pointers are cleared only by this handshake, never by the domain resets, so neither side samples a Gray pointer while it jumps. Frames lost to a flush, the partial one included, count as dropped, and the next frame written carries the drop flag.
+
+Frames on the port are separated by three link cycles, so a 142-word frame and its gap take 464 ns. The link of 10 Gb/s (32 bits at 312.5 MHz) sends a 142-word frame in 454 ns, within the 512 ns frame period at the bank rate, so the buffer fills only while the receiver holds ``m_axis_tready`` low. It holds 16,384 bits, eight frames of 2,048 bits.
 
 Clocks
 ------
@@ -531,7 +533,9 @@ Core to div2
      - ``sbc_window`` to ``sbc_alloc``
      - status, held
 
-The sub-band stream carries exactly 256 samples per frame, in order, for empty frames too. Its data is not used when the mask is zero.
+The sub-band stream carries exactly 256 samples per frame, in order, for empty frames too. Its data is not used when the mask is zero. The strobes and the token come from the ungated schedule in ``sbc_window``, and only ``band_sample`` comes from ``sbc_transform``. ``band_overrun`` is collected over the frame's pairs as they are emitted, so ``sbc_scale`` takes it over every sample of the frame.
+
+In the configuration bus, ``cfg_bias[6c+5:6c]`` is the bias of class *c*. ``status_events`` bit 0 is drop and bit 1 is overrun, as in ``STATUS``; bit 2 (swap done) is carried for the record, and ``STATUS.SWAP_DONE`` is set by the swap acknowledge in hclk, so that it is set no later than ``SWAP_PENDING`` falls. ``swap_ack`` rises when the first pair of the frame that takes the swap starts. ``config_active_set`` is taken from the first configuration after a core reset only.
 
 Div2 to div4
 ^^^^^^^^^^^^

@@ -415,7 +415,12 @@ module sbc_regs (
     // status channel and active set copy
     wire status_take = status_req_sync & ~status_ack;
     wire [2:0] sticky_kept = write_status ? sticky & ~ahb_hwdata[10:8] : sticky;
-    wire [2:0] sticky_next = sticky_kept | (status_take ? status_events : 3'd0);
+
+    // swap done is set by the swap acknowledge itself, so that it is visible
+    // no later than the fall of SWAP_PENDING; the status copy of it arrives a
+    // transfer later and is not used.
+    wire [2:0] status_sticky = status_take ? {1'b0, status_events[1:0]} : 3'd0;
+    wire [2:0] sticky_next = sticky_kept | status_sticky | {swap_done, 2'b00};
     reg [1:0] active_skip;
 
     // a status snapshot may predate a swap or a configuration that the core
