@@ -375,6 +375,10 @@ module sbc_packer (
 
     assign obuf_write_mask = {{32{write_halves[1]}}, {32{write_halves[0]}}};
 
+    // The length entry is decoded rather than indexed, because the simulation
+    // of a variable part-select on the left after Yosys loses the written bits.
+    integer length_entry;
+
     // the pointers are cleared by the flush and not by div4_reset, because the
     // link side may still be sampling them and a gray pointer must not jump.
     always @(posedge div4_root) begin
@@ -389,7 +393,10 @@ module sbc_packer (
             write_pointer_gray <= fill_address ^ {1'b0, fill_address[8:1]};
             if (frame_done) begin
                 length_lead <= length_lead + 4'd1;
-                frame_lengths[{length_lead[2:0], 3'b000} +: 8] <= length_value;
+                for (length_entry = 0; length_entry < 8; length_entry = length_entry + 1) begin
+                    if (length_lead[2:0] == length_entry)
+                        frame_lengths[length_entry * 8 +: 8] <= length_value;
+                end
             end
             length_pointer_gray <= length_lead ^ {1'b0, length_lead[3:1]};
         end

@@ -413,7 +413,10 @@ module sbc_regs (
     end
 
     // status channel and active set copy
-    wire status_take = status_req_sync & ~status_ack;
+    // a status transfer is taken only once the core's reset state is known
+    // after hresetn, because a far side that has not yet been reset at
+    // power-up can offer any value
+    wire status_take = status_req_sync & ~status_ack & quiet;
     wire [2:0] sticky_kept = write_status ? sticky & ~ahb_hwdata[10:8] : sticky;
 
     // swap done is set by the swap acknowledge itself, so that it is visible

@@ -265,6 +265,10 @@ module sbc_scale (
     // keep the largest sample factor of each band, which equals the factor of its peak
     wire [5:0] band_factor = scale_factors[factor_band * 6 +: 6];
 
+    // The band's entry is decoded rather than indexed, because the simulation
+    // of a variable part-select on the left after Yosys loses the written bits.
+    integer factor_entry;
+
     always @(posedge div2_root) begin
         if (div2_reset) begin
             scale_done <= 1'b0;
@@ -272,7 +276,10 @@ module sbc_scale (
             scale_done <= factor_valid & factor_last;
         end
         if (factor_valid && (factor_restart || factor > band_factor)) begin
-            scale_factors[factor_band * 6 +: 6] <= factor;
+            for (factor_entry = 0; factor_entry < 32; factor_entry = factor_entry + 1) begin
+                if (factor_band == factor_entry)
+                    scale_factors[factor_entry * 6 +: 6] <= factor;
+            end
         end
     end
 

@@ -143,9 +143,15 @@ module sbc_transform_lane #(
 
     wire [32:0] sum_next = (accumulate_first ? 33'd0 : operand) + {{3{product[29]}}, product};
 
+    // The target is decoded rather than indexed, because the simulation of a
+    // variable part-select on the left after Yosys loses the written bits.
+    integer target;
+
     always @(posedge transform_clk) begin
-        if (accumulate_enable)
-            running_sums[33*accumulate_target +: 33] <= sum_next;
+        for (target = 0; target < 4; target = target + 1) begin
+            if (accumulate_enable && accumulate_target == target)
+                running_sums[33*target +: 33] <= sum_next;
+        end
     end
 
     // snapshot held while the next pair accumulates

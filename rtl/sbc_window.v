@@ -59,16 +59,24 @@ module sbc_window (
     // blocks of four lanes, so this is fixed rather than a size setting.
     localparam WINDOW_UNITS = 8;
 
-    // configuration after reset
+    // Configuration after reset. The div2 side is reset a few core cycles
+    // after the core leaves reset, so config_valid is taken only once it has
+    // been seen low, and a value left over from before the reset is ignored.
     reg configured;
+    reg config_armed;
 
-    wire configure_now = config_valid & ~configured;
+    wire configure_now = config_valid & config_armed & ~configured;
 
     always @(posedge core_root) begin
-        if (core_reset)
+        if (core_reset) begin
             configured <= 1'b0;
-        else if (config_valid)
-            configured <= 1'b1;
+            config_armed <= 1'b0;
+        end else begin
+            if (!config_valid)
+                config_armed <= 1'b1;
+            if (configure_now)
+                configured <= 1'b1;
+        end
     end
 
     // map token of the next frame
@@ -539,15 +547,20 @@ module sbc_window (
         end
     end
 
-    // Status for the div2 side. Both are held through a core reset, and the
-    // set until the configuration has restored it, because the div2 side
-    // enters its reset later and would take a change to zero as an event.
+    // Status for the div2 side. The count is held through a core reset,
+    // because the div2 side enters its reset later and would take a change to
+    // zero as an overrun. The set reads 0 in reset and until the configuration
+    // has restored it, so that it is known from power-up.
     always @(posedge core_root) begin
-        if (!core_reset && div2_launch) begin
+        if (!core_reset && div2_launch)
             overrun_count <= overrun_total;
-            if (configured)
-                active_set <= coef_active;
-        end
+    end
+
+    always @(posedge core_root) begin
+        if (core_reset)
+            active_set <= 1'b0;
+        else if (div2_launch && configured)
+            active_set <= coef_active;
     end
 
 endmodule
