@@ -1,0 +1,159 @@
+source [file dirname [info script]]/setup.tcl
+
+load_stage place
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chains 8
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# families of clocks that are timed together
+# a chain never crosses between them, so no scan path joins asynchronous clocks in func
+set families {core {core_clk div2_clk div4_clk} link {link_clk} hclk {hclk}}
+dict for {family clocks} $families {
+    foreach clock $clocks {
+        foreach cell [all_registers -clock $clock -cells] {
+            dict set family_of [[sta::sta_to_db_inst $cell] getName] $family
+        }
+    }
+}
+
+# flops by family and by clock tree, each tree in a serpentine over the rows
+set strip 5.4
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {![dict exists $family_of $name]} {
+        error "scan flop $name has no functional clock"
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver [driver_of $clock_net]
+    set tree [expr {$driver eq "" ? [$clock_net getName] : [[$driver getInst] getName]}]
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / ($strip * 1000))}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    dict lappend flops [dict get $family_of $name] [list $tree $row $key $inst]
+}
+
+# chains shared by size, at least one a family
+set total 0
+dict for {family members} $flops {
+    incr total [llength $members]
+}
+set shares {}
+dict for {family members} $flops {
+    dict set shares $family [expr {max(1, int(double([llength $members]) * $chains / $total))}]
+}
+set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
+dict incr shares $largest [expr {$chains - [tcl::mathop::+ {*}[dict values $shares]]}]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set chain 0
+dict for {family members} $flops {
+    set ordered [lmap entry [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $members]]] {
+        list [lindex $entry 0] [lindex $entry 3]
+    }]
+    set count [dict get $shares $family]
+    set length [expr {int(ceil(double([llength $ordered]) / $count))}]
+    for {set part 0} {$part < $count} {incr part} {
+        set links [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+
+        # a chain must not end on a synchronizer's first stage
+        set last [expr {[llength $links] - 1}]
+        for {set index $last} {$index >= 0} {incr index -1} {
+            if {![string match *first_stage* [[lindex $links $index 1] getName]]} break
+        }
+        if {$index < $last} {
+            set moved [lindex $links $index]
+            set links [lreplace $links $index $index]
+            lappend links $moved
+        }
+
+        set previous [port_net "scan_in\[$chain\]"]
+        set previous_tree ""
+        set lockups 0
+        foreach link $links {
+            lassign $link tree flop
+            if {$previous_tree ne "" && $tree ne $previous_tree} {
+                # lockup latch on the launching tree, open while its clock is low
+                set launch [lindex $launch_link 1]
+                set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_${chain}_$lockups"]
+                [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+                [$latch findITerm D] connect $previous
+                lassign [$launch getLocation] x y
+                $latch setLocation $x $y
+                $latch setPlacementStatus PLACED
+                set previous [output_net $latch Q]
+                incr lockups
+            }
+            [$flop findITerm SI] connect $previous
+            set previous [output_net $flop QN]
+            set previous_tree $tree
+            set launch_link $link
+        }
+
+        # scan_out is gated by scan_en, so it stays at its functional zero
+        set out_net [port_net "scan_out\[$chain\]"]
+        set driver [driver_of $out_net]
+        if {$driver ne ""} {
+            odb::dbInst_destroy [$driver getInst]
+        }
+        set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $scan_enable
+        [$gate findITerm Y] connect $out_net
+        lassign [[lindex $links end 1] getLocation] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+
+        puts [format "chain %d %s: %d flops, %d lockup latches, ends on %s" $chain $family [llength $links] $lockups [[lindex $links end 1] getName]]
+        incr chain
+    }
+}
+
+# dangling tie cells that drove scan_out
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+detailed_placement
+check_placement
+
+global_connect
+
+estimate_parasitics -placement
+report_clock_slack
+
+write_db $build/scan.odb
