@@ -316,7 +316,7 @@ Before a frame's first word is written, ``sbc_packer`` checks that the buffer ha
 
 The write pointer counts 64-bit words and crosses to link_clk in Gray code, one step per word. After a frame's last word, its length in 32-bit words enters an eight-entry length FIFO with its own Gray pointer. ``sbc_stream`` starts a frame only when its length has crossed, sends exactly that many 32-bit words, and asserts ``m_axis_tlast`` on the last one. Its read pointer crosses back in Gray code and gives the fill, in 64-bit words, to the packer and to rate control.
 
-The buffer is flushed by a four-phase level handshake, ``flush_req`` from the packer and ``flush_ack`` from the stream side, each through ``sbc_sync``. A core reset raises ``flush_req`` directly. A link reset raises ``link_flush_req``, which the packer answers by raising ``flush_req``. While ``flush_req`` is high the packer writes nothing, drops its partial frame and holds its read-pointer synchronizers in clear. On seeing ``flush_req``, the stream side first finishes the frame already started on the port, waiting for ``m_axis_tready`` if it must (after a link reset there is none). It then clears its read pointers, holds its write-pointer synchronizers in clear, drops ``link_flush_req`` and raises ``flush_ack``. On seeing ``flush_ack`` the packer clears its write pointers and drops ``flush_req``. The stream side then drops ``flush_ack`` and releases its synchronizers, and the packer resumes at the next frame's sync word once it sees ``flush_ack`` low. The pointers are cleared only by this handshake, never by the domain resets, so neither side samples a Gray pointer while it jumps. Frames lost to a flush, the partial one included, count as dropped, and the next frame written carries the drop flag.
+The buffer is flushed by a four-phase level handshake, ``flush_req`` from the packer and ``flush_ack`` from the stream side, each through ``sbc_sync``. A core reset raises ``flush_req`` directly. A link reset raises ``link_flush_req``, which the packer answers by raising ``flush_req``. While ``flush_req`` is high the packer writes nothing, drops its partial frame and holds its read-pointer synchronizers in clear. On seeing ``flush_req``, the stream side first finishes the frame already started on the port, waiting for ``m_axis_tready`` if it must (after a link reset there is none). It then clears its read pointers, holds its write-pointer synchronizers in clear, drops ``link_flush_req`` and raises ``flush_ack``. On seeing ``flush_ack`` the packer clears its write pointers and drops ``flush_req``. The stream side then drops ``flush_ack`` and releases its synchronizers, and the packer resumes at the next frame's sync word once it sees ``flush_ack`` low. The pointers are cleared only by this handshake, never by the domain resets, so neither side samples a Gray pointer while it jumps. The frame that the packer is writing when a flush starts, and every frame that arrives during a flush, count in ``DROPPED``, and the next frame written carries the drop flag. Whole frames already in the buffer that a flush discards stay counted in ``FRAMES``.
 
 Frames on the port are separated by three link cycles, so a 142-word frame and its gap take 464 ns. The link of 10 Gb/s (32 bits at 312.5 MHz) sends a 142-word frame in 454 ns, within the 512 ns frame period at the bank rate, so the buffer fills only while the receiver holds ``m_axis_tready`` low. It holds 16,384 bits, eight frames of 2,048 bits.
 
