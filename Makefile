@@ -14,8 +14,29 @@ export TERM ?= dumb
 OPENROAD := openroad -no_init -no_splash -exit -threads 4
 LOGS := $(BUILD_DIR)/logs
 SETUP := flow/setup.tcl
+SIGNOFF_J ?= 4
 
-.PHONY: all synth floorplan pdn place scan cts hold route finish ci-place eco clean
+# A stage is redone when the content of its inputs changes, not their dates: a checkout
+# laid anew has new dates while build/ keeps its databases. Each stage's stamp holds the
+# hashes of its inputs and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(LOGS)
+	@sha256sum $(filter-out FORCE,$^) | awk '{print $$1}' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+$(BUILD_DIR)/synth.inputs: flow/synth.tcl $(RTL_FILES) FORCE ; $(stamp)
+$(BUILD_DIR)/floorplan.inputs: flow/floorplan.tcl $(SETUP) FORCE ; $(stamp)
+$(BUILD_DIR)/pdn.inputs: flow/pdn.tcl $(SETUP) FORCE ; $(stamp)
+$(BUILD_DIR)/place.inputs: flow/place.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
+$(BUILD_DIR)/scan.inputs: flow/scan.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
+$(BUILD_DIR)/cts.inputs: flow/cts.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
+$(BUILD_DIR)/hold.inputs: flow/hold.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
+$(BUILD_DIR)/route.inputs: flow/route.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
+$(BUILD_DIR)/final.inputs: flow/finish.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
+
+.PHONY: all synth floorplan pdn place scan cts hold route finish ci ci-model ci-sims ci-function ci-place ci-early picture signoff eco clean
 
 all: finish
 
@@ -29,40 +50,39 @@ hold: $(BUILD_DIR)/hold.odb
 route: $(BUILD_DIR)/route.odb
 finish: $(BUILD_DIR)/final.odb
 
-$(BUILD_DIR)/synth.v: flow/synth.tcl $(RTL_FILES)
-	@mkdir -p $(LOGS)
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 	yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log > /dev/null
 	@awk '/ cells$$/ {print "cells", $$1; exit}' $(BUILD_DIR)/synth_stat.txt
 
-$(BUILD_DIR)/floorplan.odb: flow/floorplan.tcl $(SETUP) $(BUILD_DIR)/synth.v
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.inputs $(BUILD_DIR)/synth.v
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log > /dev/null
 	@grep -E "^(scan|cell area)|IFP-0104" $(LOGS)/floorplan.log || true
 
-$(BUILD_DIR)/pdn.odb: flow/pdn.tcl $(SETUP) $(BUILD_DIR)/floorplan.odb
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.inputs $(BUILD_DIR)/floorplan.odb
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log > /dev/null
 	@grep -E "PSM-00" $(LOGS)/pdn.log || true
 
-$(BUILD_DIR)/place.odb: flow/place.tcl $(SETUP) $(SDC_FILE) $(BUILD_DIR)/pdn.odb
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs $(BUILD_DIR)/pdn.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log > /dev/null
 	@grep -E "^(worst|tns|Design area)" $(LOGS)/place.log || true
 
-$(BUILD_DIR)/scan.odb: flow/scan.tcl $(SETUP) $(SDC_FILE) $(BUILD_DIR)/place.odb
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.inputs $(BUILD_DIR)/place.odb
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log > /dev/null
 	@grep -E "^(chain|clock|worst|tns)" $(LOGS)/scan.log || true
 
-$(BUILD_DIR)/cts.odb: flow/cts.tcl $(SETUP) $(SDC_FILE) $(BUILD_DIR)/scan.odb
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs $(BUILD_DIR)/scan.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log > /dev/null
 	@grep -E "^(latency|clock|worst|tns)" $(LOGS)/cts.log || true
 
-$(BUILD_DIR)/hold.odb: flow/hold.tcl $(SETUP) $(SDC_FILE) $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/hold.odb: $(BUILD_DIR)/hold.inputs $(BUILD_DIR)/cts.odb
 	$(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/hold.log > /dev/null
 	@grep -E "^(latency|worst|tns)" $(LOGS)/hold.log || true
 
-$(BUILD_DIR)/route.odb: flow/route.tcl $(SETUP) $(SDC_FILE) $(BUILD_DIR)/hold.odb
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs $(BUILD_DIR)/hold.odb
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
 	@grep -E "^(clock|worst|tns)|GRT-0096|DRT-0199" $(LOGS)/route.log || true
 
-$(BUILD_DIR)/final.odb: flow/finish.tcl $(SETUP) $(SDC_FILE) $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/route.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log > /dev/null
 	@grep -E "^(clock|worst|tns)" $(LOGS)/finish.log || true
 
@@ -71,6 +91,32 @@ ci-place: $(BUILD_DIR)/scan.odb
 	CHECK_SDC=$(SDC_FILE) $(OPENROAD) flow/check_place.tcl 2>&1 | tee $(LOGS)/check_func.log
 	CHECK_SDC=$(SHIFT_SDC_FILE) $(OPENROAD) flow/check_place.tcl 2>&1 | tee $(LOGS)/check_shift.log
 	CHECK_ODB=$(BUILD_DIR)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# the README's test command, run by CI
+ci: ci-model ci-sims ci-function ci-place ci-early
+
+ci-model:
+	python3 model/check_model.py --quick
+	python3 model/make_cases.py --check
+
+ci-sims:
+	tests/divider_phase/run.sh build/divider_phase 1
+	tests/reset_x/run.sh build/reset_x
+
+ci-function:
+	signoff run signoff/sbc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_J)
+
+ci-early: $(BUILD_DIR)/scan.odb
+	signoff run signoff/sbc.toml --early $(BUILD_DIR)/scan.odb --out build/signoff/ci-early -j $(SIGNOFF_J)
+
+# placement picture for runs/ and the README
+picture: $(BUILD_DIR)/scan.odb
+	PICTURE_ODB=$(BUILD_DIR)/scan.odb PICTURE_BOXES=$(BUILD_DIR)/picture.txt $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+	python3 scripts/layout_picture.py $(BUILD_DIR)/picture.txt $(BUILD_DIR)/place.png 800
+
+# the whole sign-off from a clean checkout
+signoff: $(BUILD_DIR)/final.odb
+	signoff run signoff/sbc.toml --out build/signoff/sbc -j $(SIGNOFF_J)
 
 # one round on the finished layout, with sign-off's parasitics in ECO_SPEF_DIR (ss.spef and ff.spef)
 eco: $(BUILD_DIR)/final.odb

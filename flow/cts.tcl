@@ -126,8 +126,9 @@ proc trim_root {net count} {
         set loads {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(clkbuf|clock_trim)} [$inst getName]]} {
-                lappend loads [get_pins [$inst getName]/A]
+            set master [[$inst getMaster] getName]
+            if {[$iterm isInputSignal] && ([regexp {^(clkbuf|clock_trim)} [$inst getName]] || [string match ICG* $master])} {
+                lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
             }
         }
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $loads \

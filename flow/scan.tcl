@@ -75,16 +75,42 @@ dict for {family members} $flops {
 set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
 dict incr shares $largest [expr {$chains - [tcl::mathop::+ {*}[dict values $shares]]}]
 
+# the dividers are clocked at the root once the tree is built, so they close a core chain
+# and no leaf register takes its scan data from them
+set dividers {}
+foreach mux [get_cells -filter "ref_name =~ AO22*" {*u_clocks.u_div2_mux.* *u_clocks.u_div4_mux.*}] {
+    set source [[driver_of [[[sta::sta_to_db_inst $mux] findITerm B1] getNet]] getInst]
+    while {![string match SDFH* [[$source getMaster] getName]]} {
+        set source [[driver_of [[$source findITerm A] getNet]] getInst]
+    }
+    lappend dividers $source
+}
+set core_flops {}
+set divider_links {}
+foreach entry [dict get $flops core] {
+    if {[lindex $entry 3] in $dividers} {
+        lappend divider_links [list [lindex $entry 0] [lindex $entry 3]]
+    } else {
+        lappend core_flops $entry
+    }
+}
+dict set flops core $core_flops
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set chain 0
 dict for {family members} $flops {
     set ordered [lmap entry [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $members]]] {
         list [lindex $entry 0] [lindex $entry 3]
     }]
+    # the ungated core tree goes last, so the dividers at its root follow registers of their own tree
+    set ordered [concat [lsearch -all -inline -not -glob $ordered *u_core_mux*] [lsearch -all -inline -glob $ordered *u_core_mux*]]
     set count [dict get $shares $family]
     set length [expr {int(ceil(double([llength $ordered]) / $count))}]
     for {set part 0} {$part < $count} {incr part} {
         set links [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+        if {$family eq "core" && $part == $count - 1} {
+            lappend links {*}$divider_links
+        }
 
         # a chain must not end on a synchronizer's first stage
         set last [expr {[llength $links] - 1}]

@@ -61,7 +61,7 @@ proc report_clock_slack {} {
     }
 }
 
-# register clock arrivals per clock at one corner, from the sign-off helper's own trace
+# register clock arrivals per clock at one corner, traced as the sign-off script does
 proc report_tree_latency {corner} {
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         set values [lsort -real [lmap {pin corners} $pins {expr {[dict get $corners $corner] * 1e12}}]]

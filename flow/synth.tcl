@@ -6,10 +6,12 @@ set build $::env(BUILD_DIR)
 # slow corner, lvt first
 set libraries {}
 foreach vt {L R SL} {
-    foreach group {INVBUF_${vt}VT_SS_nldm_220122 SIMPLE_${vt}VT_SS_nldm_211120 AO_${vt}VT_SS_nldm_211120 OA_${vt}VT_SS_nldm_211120} {
-        lappend libraries $platform/lib/NLDM/asap7sc7p5t_[subst $group].lib.gz
-    }
-    lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+    lappend libraries \
+        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
 set flop_library $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set macros {fakeregfile_128x64 fakeram7_128x64 fakeram7_256x32 fakeram7_256x34}
@@ -27,7 +29,7 @@ foreach macro $macros {
     read_liberty -lib -overwrite $platform/lib/NLDM/$macro.lib
 }
 
-set sources [lsort [split [string trim $::env(RTL_FILES)]]]
+set sources [lsort [regexp -all -inline {\S+} $::env(RTL_FILES)]]
 read_slang --top sbc {*}$sources
 hierarchy -check -top sbc
 
@@ -54,6 +56,7 @@ set liberty_arguments {}
 foreach library $libraries {
     lappend liberty_arguments -liberty $library
 }
+# the platform's area script is the delay mapper (dch, map); -D is the core period
 abc -D $::env(ABC_PERIOD) -script $::env(FLOW_HOME)/scripts/abc_area.script -constr $constraints {*}$liberty_arguments {*}$dont_use
 
 splitnets
