@@ -58,6 +58,11 @@ set die_height [expr {$core_height + 2 * $margin}]
 puts [format "cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
+# the starting figures, for the floorplan check after placement has resized cells
+set handle [open $build/start_area.txt w]
+puts $handle "$cell_area $macro_area"
+close $handle
+
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

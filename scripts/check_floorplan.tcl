@@ -39,7 +39,6 @@ figure "outline aspect" [format "%.3f" [expr {$die_width / $die_height}]] "1.60 
     [expr {abs($die_width / $die_height - 1.6) <= 0.02}]
 
 set macros {}
-set start_area 0.0
 set placed_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -51,12 +50,14 @@ foreach inst [$block getInsts] {
         continue
     }
     set placed_area [expr {$placed_area + $area}]
-    # synthesized cells carry yosys names; taps, repair buffers and scan additions do not
-    if {[regexp {^_|\$|\.} [$inst getName]]} {
-        set start_area [expr {$start_area + $area}]
-    }
 }
-set start [expr {100 * ($start_area + $macro_area) / $core_area}]
+
+# the starting area is the scan-swapped netlist's, written by the floorplan stage,
+# because placement repair has resized and removed cells since
+set handle [open [file join [file dirname $::env(CHECK_ODB)] start_area.txt]]
+lassign [read $handle] start_cells start_macros
+close $handle
+set start [expr {100 * ($start_cells + $start_macros) / $core_area}]
 figure "starting utilization" [format "%.1f%%" $start] "52 +- 1%" [expr {abs($start - 52) <= 1}]
 figure "placed utilization" [format "%.1f%%" [expr {100 * ($placed_area + $macro_area) / $core_area}]] "report" 1
 

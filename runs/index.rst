@@ -1,0 +1,74 @@
+Runs
+====
+
+Layout runs in order. Times are at SS after the stage named, with 5% OCV, 10% on the SRAMs and the uncertainties; hold at FF. A dash is a figure the run did not reach. Records of the runs that decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS core (ps)
+     - TNS core (ps)
+     - Hold FF (ps)
+     - Overflow
+     - DRC
+     - Area (um\ :sup:`2`)
+     - Record
+   * - r01
+     - snapshot before the Yosys and power-up fixes
+     - scan stitching
+     - −6.8
+     - −11.0
+     - —
+     - —
+     - —
+     - 21,666 at 52%
+     - ``r01-first-placement.rst``
+   * - r01
+     - same
+     - clock tree and hold repair
+     - +9.0
+     - 0
+     - +8.76 (2,588 hold buffers)
+     - —
+     - —
+     - —
+     - ``r01-first-placement.rst``
+   * - r02
+     - landing commit
+     - scan stitching
+     - −33.0
+     - −1,107
+     - —
+     - —
+     - —
+     - 21,929 at 51.7%
+     - ``r02-final-rtl-placement.rst``
+
+Function runs of the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result
+     - Record
+   * - lead-bench
+     - lock, design, bench
+     - pass, ``bank_msps`` 499.48
+     -
+   * - lead-mutants
+     - coverage, mutants
+     - coverage pass; mutants error, the bench failed on Yosys's reading of the RTL
+     - ``b01-bench-after-yosys.rst``
+   * - lead-mutants2
+     - bench, mutants
+     - pass, ``bank_msps`` 499.94, 4 survivors
+     - ``b01-bench-after-yosys.rst``
+   * - random starts
+     - bench from zeros, all ones and random states
+     - all ones failed, then passed after the fixes
+     - ``b02-random-start.rst``

@@ -2,17 +2,51 @@
 
 Hailsham-SBC is the return-band sub-band compressor of a cable digital-return node. It takes 12-bit converter samples of one 5 to 204 MHz return leg at 409.6 MS/s, splits them into 32 bands of 6.4 MHz with a 512-tap polyphase filter bank, codes a 2.2 dB-step scale factor per band, drops the bands that the carrier map marks empty, quantizes the rest from a pooled bit budget steered by the output buffer's fill, and packs sync-word frames onto a 32-bit AXI4-Stream port. An AHB-Lite slave gives the registers, the carrier map and the prototype filter. The block is one flat level, `sbc`, in ASAP7: a 1.0 GHz core clock with on-block 2:1 and 4:1 clocks, an asynchronous 312.5 MHz stream clock and a 200 MHz AHB clock, and nine SRAMs.
 
-LAYOUT
+![Placement of run r02](runs/r02-place.png)
+
+*Placement after scan stitching, run r02 (`runs/r02-final-rtl-placement.rst`): SRAMs dark, window red, transform orange, div2 stages blue, packer and stream green, AHB registers purple, M7 reservation pale blue.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the plan's review is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-STATUS
+The block is not signed off. The specification, reference model, RTL and testbench are complete, and the RTL passes the sign-off command's design, bench, coverage and mutant checks. The flow reaches placement and scan stitching with every clock's setup slack within 5% of its period, and its constraints pass the command's early checks. The clock tree has been built once on an earlier snapshot, with insertion delay far above the ceilings. Nothing has been routed, so routing, the GDS, DRC, LVS, power, IR drop, gate-level simulation, equivalence, crossings and sign-off timing are still open. RTL freeze has not been declared.
 
+| Closed | Open |
+|---|---|
+| specification, interface, review table (`doc/`) | clock tree to the latency plan (insertion 793 ps against 350 ps, run r01) |
+| bit-exact reference model and case files | own skew and insertion script |
+| RTL of every unit, nine SRAMs behind wrappers | routing, fill, GDS and the hand-off views |
+| testbench: 12 runs pass, bank rate 499.94 MS/s | whole sign-off run, `make signoff` end to end |
+| coverage and mutants pass (4 survivors listed) | better tests for the 4 surviving mutants |
+| divider phase and four-state reset simulations | scan shift simulation through every chain |
+| constraints for `func` and `shift`, early sign-off pass | IR drop, power, SLVT share on the final layout |
+| floorplan, power grid, placement, 8 scan chains | RTL freeze |
+
+Open items with their figures are in `signoff/pending`.
 ## Targets and results
 
-TARGETS
+Figures come from the RTL of commit dd3a2b4 and the flow of this commit. Runs are described in `runs/`.
+
+| Target (specification) | Bar | Measured | Run |
+|---|---|---|---|
+| sustained bank rate | at least 499 MS/s (eight window units, 500 MS/s) | 499.94 MS/s | bench `sustained`, sign-off run lead-mutants2 |
+| core_clk setup at SS, placed, with scan, gates, OCV and uncertainty | within 5% of the period (−50 ps) on the way to sign-off | −33.0 ps, TNS −1,107 ps | r02 |
+| div2_clk, div4_clk, link_clk, hclk setup at SS, placed | within 5% | +664.6, +697.7, +1,088.8, +1,583.3 ps | r02 |
+| hold at FF | no violation | +8.76 ps after the tree and hold repair (earlier snapshot) | r01 |
+| setup uncertainty 3% of each period, hold 10 ps, port budgets, 5% OCV | in the SDC | pass (sign-off early run, sdc 23 of 23) | r02 |
+| outline | 1.6 by 1, 52% starting utilization | 261.8 by 162.0 um core, 1.60, 51.6% | r02 |
+| signal layers | M1 to M7, a third of M7 reserved evenly | M2 to M7, 33.1% in 43 stripes | r02 |
+| power mesh | M8 and M9 | M8 and M9 straps, pins on M9 | r02 |
+| SLVT share | at most 35% of cells | 23.9% (synthesis) | r02 |
+| insertion delay at SS | 350 ps core, 420 ps divided | 793, 772, 775 ps (miss) | r01 |
+| skew per domain, and core to divided at crossing registers | 80 ps, at SS and FF | not measured | open |
+| static IR drop per rail, each SRAM at 3 mW | under 3% | not run | open |
+| planned size | about 50,000 cells, corrected to 140,000 | 145,652 cells | r02 |
+| coverage | 90% of lines and branches | pass | sign-off run lead-mutants |
+| mutants | 26 of 30 and 14 of 20 caught | pass, 4 survivors | sign-off run lead-mutants2 |
+| control outputs after reset (four-state) | none unknown | 0 of 649 samples | `tests/reset_x` |
+| divided clocks after reset | same phase every time | 596 resets, rise together 1 core cycle after release | `tests/divider_phase` |
 
 ## Building and testing
 
