@@ -6,7 +6,7 @@ Hailsham-SBC is the return-band sub-band compressor of a cable digital-return no
 
 *Placement after scan stitching, run r02 (`runs/r02-final-rtl-placement.rst`): SRAMs dark, window red, transform orange, div2 stages blue, packer and stream green, AHB registers purple, M7 reservation pale blue.*
 
-The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the plan's review is [doc/design_review.rst](doc/design_review.rst).
+The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), integration is described in [doc/integration.rst](doc/integration.rst), and the plan's review is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
@@ -70,5 +70,5 @@ Tools the project needs, all used where they are installed: the machine's `signo
 | `flow/` | the Tcl flow, one file per stage |
 | `scripts/` | the project's own checks of the layout |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs, run records and the layout picture |
