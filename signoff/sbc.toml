@@ -79,3 +79,8 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[extra_bench]]
+top = "sbc_test_mode_tb"
+files = ["tb/sbc_test_mode_tb.sv"]
+plusargs = ["+test=scan_clock"]

@@ -104,8 +104,11 @@ module sbc_tb;
   );
 
   // clocks
+  // a stopped clock rests low
   real core_period = 1000.0;
   realtime hclk_edge = -1.0;
+  bit core_stopped = 0;
+  bit hclk_stopped = 0;
 
   initial begin
     real period_ns;
@@ -113,6 +116,8 @@ module sbc_tb;
       core_period = period_ns * NS;
     #300;
     forever begin
+      if (core_stopped)
+        wait (!core_stopped);
       core_clk = 1;
       #(core_period / 2.0);
       core_clk = 0;
@@ -133,6 +138,8 @@ module sbc_tb;
   initial begin
     #2370;
     forever begin
+      if (hclk_stopped)
+        wait (!hclk_stopped);
       hclk_edge = $realtime;
       hclk = 1;
       #2500;
@@ -333,10 +340,15 @@ module sbc_tb;
   realtime offer_time[$];
   int stimulus_offset = 0;
   bit stimulus_shaped = 0;
+  int silence_from = -1;
+  int click_sample = -1;
+  bit [11:0] click_height = 0;
   bit [31:0] noise_state = 32'h1357_9BDF;
 
   function automatic bit [11:0] stimulus(int number);
     bit signed [11:0] value = workload_samples[(number + stimulus_offset) % 4096];
+    if (silence_from >= 0 && number >= silence_from)
+      return (number == click_sample) ? click_height : 12'd0;
     if (stimulus_shaped)
       value = value >>> ((number / 256) % 3);
     return value;
@@ -897,31 +909,55 @@ module sbc_tb;
 
   // bank clock gating
   task automatic run_gating();
-    bit [31:0] masks [18] = '{32'hFFFF_FFFF, 0, 32'h0F0F_00FF, 0, 32'hFFFF_FFFF, 0, 0, 32'h8000_0001,
+    bit [31:0] masks [19] = '{32'hFFFF_FFFF, 0, 32'h0F0F_00FF, 0, 32'hFFFF_FFFF, 0, 0, 32'h8000_0001,
                               0, 32'hFFFF_FFFF, 32'hFFFF_0000, 0, 0, 0, 32'h0001_0000, 0,
-                              32'hFFFF_FFFF, 0};
+                              32'hFFFF_FFFF, 0, 32'hFFFF_FFFF};
+    longint peak = 0;
+    int factor;
     budget = 2048;
     class_bias = 32'h0C080400;
     stimulus_offset = 1111;
     stimulus_shaped = 1;
-    for (int e = 0; e < 18; e++)
+    for (int e = 0; e < 19; e++)
       map_plan[e] = {2'((e * 3) % 4), masks[e]};
 
-    bring_up(18, 1);
+    // Silence from frame 16, and in frame 18 a click that peaks bands 3, 12, 19 and 28 at 245,424 or
+    // 245,425, just below the step of scale factor 49 (245,471), where bit 6 decides the comparison.
+    silence_from = 16 * 256;
+    click_sample = 18 * 256 + 1;
+    click_height = 12'd2030;
+
+    bring_up(19, 1);
     request_swap();
     active_set = 1;
     tready_mode = 1;
 
     start_samples(4096, 10000, 2048);
     wait_samples(2048);
-    start_samples(1, 2, 4096);
-    wait_frames(16, 12 * US);
-    check_run(0, 16, epoch_model, 1, "gating");
+    start_samples(1, 2, 19 * 256);
+    wait_frames(19, 13 * US);
+    check_run(0, 19, epoch_model, 1, "gating");
+
+    // click still lands where intended
+    epoch_model.build(18, map_plan[18][31:0], map_plan[18][33:32], class_bias, budget, 0, 0);
+    for (int slot = 0; slot < 8; slot++)
+      for (int band = 0; band < 32; band++) begin
+        longint magnitude = (epoch_model.subband[slot][band] < 0) ? -epoch_model.subband[slot][band]
+                                                                  : epoch_model.subband[slot][band];
+        if (magnitude > peak)
+          peak = magnitude;
+      end
+    factor = 0;
+    while (peak > epoch_model.step[factor])
+      factor++;
+    if (peak[6] || (peak | 64) <= epoch_model.step[factor])
+      fail($sformatf("click frame peaks at %0d, which bit 6 does not decide against step %0d", peak,
+                     epoch_model.step[factor]));
 
     #(1 * US);
-    if (frame_count != 16)
-      fail($sformatf("%0d frames received, 16 expected", frame_count));
-    check_register(FRAMES_OFFSET, 32'hFFFF, 16, "FRAMES");
+    if (frame_count != 19)
+      fail($sformatf("%0d frames received, 19 expected", frame_count));
+    check_register(FRAMES_OFFSET, 32'hFFFF, 19, "FRAMES");
   endtask
 
   // map writes racing the frame read
@@ -1036,6 +1072,11 @@ module sbc_tb;
     bit [31:0] masks [9] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 0, 0, 0, 32'hFFFF_FFFF, 32'h00FF_00FF,
                              32'hFFFF_FFFF, 32'hFFFF_FFFF};
     bit [63:0] word;
+    bit [31:0] value;
+    realtime limit;
+    real run_period;
+    bit swapped = 0;
+    bit returned = 0;
     budget = 2048;
     class_bias = 32'h0C080400;
     ctrl_enables = IRQ_SWAP;
@@ -1101,6 +1142,60 @@ module sbc_tb;
     for (int f = 0; f < 8; f++)
       if (check_numbered(f, f, "swap"))
         void'(check_frame(frames[f], epoch_model, sets[f], f, map_plan[f], budget, 0, 0, "swap"));
+
+    // Stop hclk while the core leaves reset and takes samples 0 to 62, and then core_clk while the bus side
+    // sends the configuration and requests a swap. Restarted at 20 MHz, the core restores set 1 and swaps
+    // to set 0 within one status transfer.
+    assert_core_reset();
+    #(120 * NS);
+    @(posedge hclk);
+    #(HOLD);
+    hclk_stopped = 1;
+    core_rst_n = 1;
+    repeat (20) @(posedge core_clk);
+    start_samples(1, 1, 63);
+    wait_samples(63);
+    repeat (10) @(posedge core_clk);
+    #(core_period / 4.0);
+    core_stopped = 1;
+    hclk_stopped = 0;
+
+    repeat (8) @(posedge hclk);
+    core_stopped = 0;
+    repeat (12) @(posedge core_clk);
+    #(core_period / 4.0);
+    start_samples(1, 1, 64);
+    repeat (2) @(posedge core_clk);
+    #(core_period / 4.0);
+    core_stopped = 1;
+
+    wait_core_up();
+    request_swap();
+    repeat (2) @(posedge hclk);
+    run_period = core_period;
+    core_period = 50 * NS;
+    core_stopped = 0;
+
+    // the set that was swapped out must not come back
+    limit = $realtime + 1.5 * US;
+    while ($realtime < limit) begin
+      read_status(value);
+      if (!value[SWAP_PENDING])
+        swapped = 1;
+      if (swapped && value[ACTIVE_SET] && !returned) begin
+        fail("ACTIVE_SET shows set 1 again after the swap to set 0 was taken");
+        returned = 1;
+      end
+    end
+    if (!swapped)
+      fail("swap after the core reset still pending after 1.5 us");
+    active_set = 0;
+
+    core_period = run_period;
+    start_samples(4096, 10000, 256);
+    wait_frames(9, 3 * US);
+    if (check_numbered(8, 0, "swap after a core reset"))
+      void'(check_frame(frames[8], epoch_model, 0, 0, map_plan[0], budget, 0, 0, "swap after a core reset"));
   endtask
 
   // back-pressure and rate control
