@@ -54,4 +54,4 @@ Survivors
      - ``sbc_scale``, bit 6 of the magnitude stuck at 1 in the comparator
      - no occupied band of any run has a peak below 64 or between 128 and 191
 
-Each survivor needs a better test; they are listed in ``signoff/pending`` until the tests exist.
+Each survivor then got a better test (sign-off run ``survivors``): a test-mode bench on ``scan_clk`` catches 8 and 20, a swap in the first pair after a core reset catches 15, and a click in ``gating`` that peaks four bands just below the step of scale factor 49 catches 26. Mutant 26 sits in the comparator of that one step only, so a silent band would not have found it. The test for 15 stops ``hclk`` and then ``core_clk`` for a while, because with both running the restored set is reported long before a swap can be taken, and it catches the mutant only when the core runs 9 to 14 cycles in its middle step. The result was 30 of 30 and 20 of 20 caught, and 28 of 30 without the test-mode bench, which the command does not count at a release.

@@ -68,6 +68,10 @@ Function runs of the sign-off command:
      - bench, mutants
      - pass, ``bank_msps`` 499.94, 4 survivors
      - ``b01-bench-after-yosys.rst``
+   * - survivors
+     - bench, mutants, with the test-mode bench
+     - pass, 30 of 30 and 20 of 20 caught
+     - ``b01-bench-after-yosys.rst``
    * - random starts
      - bench from zeros, all ones and random states
      - all ones failed, then passed after the fixes

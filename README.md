@@ -10,7 +10,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The block is not signed off. The specification, reference model, RTL and testbench are complete, and the RTL passes the sign-off command's design, bench, coverage and mutant checks. The flow reaches placement and scan stitching with every clock's setup slack within 5% of its period, and its constraints pass the command's early checks. The clock tree has been built once on an earlier snapshot, with insertion delay far above the ceilings. Nothing has been routed, so routing, the GDS, DRC, LVS, power, IR drop, gate-level simulation, equivalence, crossings and sign-off timing are still open. RTL freeze has not been declared.
+The block is not signed off. The specification, reference model, RTL and testbench are complete, and the RTL passes the sign-off command's design, bench, coverage and mutant checks, with no surviving mutant. The flow reaches placement and scan stitching with every clock's setup slack within 5% of its period, and its constraints pass the command's early checks. The clock tree has been built once on an earlier snapshot, with insertion delay far above the ceilings. Nothing has been routed, so routing, the GDS, DRC, LVS, power, IR drop, gate-level simulation, equivalence, crossings and sign-off timing are still open. RTL freeze has not been declared.
 
 | Closed | Open |
 |---|---|
@@ -18,7 +18,7 @@ The block is not signed off. The specification, reference model, RTL and testben
 | bit-exact reference model and case files | own skew and insertion script |
 | RTL of every unit, nine SRAMs behind wrappers | routing, fill, GDS and the hand-off views |
 | testbench: 12 runs pass, bank rate 499.94 MS/s | whole sign-off run, `make signoff` end to end |
-| coverage and mutants pass (4 survivors listed) | better tests for the 4 surviving mutants |
+| coverage and mutants pass, no survivor | |
 | divider phase and four-state reset simulations | scan shift simulation through every chain |
 | constraints for `func` and `shift`, early sign-off pass | IR drop, power, SLVT share on the final layout |
 | floorplan, power grid, placement, 8 scan chains | RTL freeze |
@@ -44,7 +44,7 @@ Figures come from the RTL of commit dd3a2b4 and the flow of this commit. Runs ar
 | static IR drop per rail, each SRAM at 3 mW | under 3% | not run | open |
 | planned size | about 50,000 cells, corrected to 140,000 | 145,652 cells | r02 |
 | coverage | 90% of lines and branches | pass | sign-off run lead-mutants |
-| mutants | 26 of 30 and 14 of 20 caught | pass, 4 survivors | sign-off run lead-mutants2 |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 (28 of 30 without the test-mode bench, which does not count at a release) | sign-off run survivors |
 | control outputs after reset (four-state) | none unknown | 0 of 649 samples | `tests/reset_x` |
 | divided clocks after reset | same phase every time | 596 resets, rise together 1 core cycle after release | `tests/divider_phase` |
 
