@@ -72,19 +72,19 @@ $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.inputs $(BUILD_DIR)/place.odb
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs $(BUILD_DIR)/scan.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log > /dev/null
-	@grep -E "^(latency|clock|worst|tns)" $(LOGS)/cts.log || true
+	@grep -E "^(latency|clock|worst|tns|Design area)" $(LOGS)/cts.log || true
 
 $(BUILD_DIR)/hold.odb: $(BUILD_DIR)/hold.inputs $(BUILD_DIR)/cts.odb
 	$(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/hold.log > /dev/null
-	@grep -E "^(latency|worst|tns)" $(LOGS)/hold.log || true
+	@grep -E "^(latency|worst|tns|Design area)" $(LOGS)/hold.log || true
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs $(BUILD_DIR)/hold.odb
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
-	@grep -E "^(clock|worst|tns)|GRT-0096|DRT-0199" $(LOGS)/route.log || true
+	@grep -E "^(clock|worst|tns|Design area|global route|detailed routing)|Total .*[0-9]+ +[0-9]+|Number of violations" $(LOGS)/route.log | tail -40 || true
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/route.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log > /dev/null
-	@grep -E "^(clock|worst|tns)" $(LOGS)/finish.log || true
+	@grep -E "^(clock|worst|tns|latency|Design area)|^\[(ERROR|WARNING)\]|PSM-0" $(LOGS)/finish.log || true
 
 # synthesis through the stitched placement, then the sign-off style checks
 ci-place: $(BUILD_DIR)/scan.odb

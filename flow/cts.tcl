@@ -15,10 +15,76 @@ proc driver_of {net} {
     return ""
 }
 
-proc root_net {pattern} {
-    set cell [lindex [get_cells -filter "ref_name =~ AO22* || ref_name =~ ICG*" $pattern] 0]
-    return [[[sta::sta_to_db_inst $cell] findITerm [expr {[string match ICG* [get_property $cell ref_name]] ? "GCLK" : "Y"}]] getNet]
+proc db_cell {pattern {filter ""}} {
+    set cells [expr {$filter eq "" ? [get_cells $pattern] : [get_cells -filter $filter $pattern]}]
+    return [sta::sta_to_db_inst [lindex $cells 0]]
 }
+
+proc output_net {inst} {
+    return [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+}
+
+# each divided mux back to its divider flop, with the cells between them
+proc divider_path {name} {
+    set mux [db_cell *u_clocks.u_${name}_mux.* "ref_name =~ AO22*"]
+    set cells {}
+    set source [[driver_of [[$mux findITerm B1] getNet]] getInst]
+    while {![string match SDFH* [[$source getMaster] getName]]} {
+        lappend cells $source
+        set source [[driver_of [[$source findITerm A] getNet]] getInst]
+    }
+    return [linsert $cells 0 $source]
+}
+
+set core_mux [db_cell *u_clocks.u_core_mux.* "ref_name =~ AO22*"]
+set div2_mux [db_cell *u_clocks.u_div2_mux.* "ref_name =~ AO22*"]
+set div4_mux [db_cell *u_clocks.u_div4_mux.* "ref_name =~ AO22*"]
+set window_gate [db_cell *u_clocks.u_window_gate.* "ref_name =~ ICG*"]
+set transform_gate [db_cell *u_clocks.u_transform_gate.* "ref_name =~ ICG*"]
+set div2_path [divider_path div2]
+set div4_path [divider_path div4]
+
+# clock generation beside the core_clk pin
+# the muxes, dividers, delay cells and gates were spread over the block by the placer, and the
+# wires between them cost more than the trees; moved after placement and legalized, since a fence breaks timing-driven placement
+set cluster [list $core_mux $div2_mux $div4_mux $window_gate $transform_gate {*}$div2_path {*}$div4_path]
+# synthesis merged the core-side phase replicas into the divider flops
+foreach pattern {*u_clocks.u_*_mux.u_select_inverter *u_clocks.u_div*_delay.* *u_clocks.u_window_gate.enable_sample*
+        *u_clocks.u_transform_gate.enable_sample*} {
+    foreach cell [get_cells $pattern] {
+        lappend cluster [sta::sta_to_db_inst $cell]
+    }
+}
+set cluster [lsort -unique $cluster]
+
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set x [expr {max([$pin_box xMin], [$core xMin]) + 1000}]
+set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 3000)}]
+# off any macro and its halo, to the nearest side
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - 1500}]
+    set x1 [expr {[$box xMax] + 1500}]
+    set y0 [expr {[$box yMin] - 1500}]
+    set y1 [expr {[$box yMax] + 1500}]
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+    set moves [list [list [expr {$x1 - $x}] $x1 $y] [list [expr {$y1 - $y}] $x $y1] [list [expr {$y - $y0}] $x $y0]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] -> x y
+}
+set offset 0
+foreach inst $cluster {
+    $inst setLocation [expr {$x + $offset % 6000}] [expr {$y + 270 * ($offset / 6000)}]
+    $inst setPlacementStatus PLACED
+    incr offset [[$inst getMaster] getWidth]
+}
+set cluster_x $x
+set cluster_y $y
+puts [format "clock cells %d placed at %.1f %.1f um" [llength $cluster] [expr {$x / 1e3}] [expr {$y / 1e3}]]
+
+detailed_placement
+check_placement
 
 # the rams and the dividers stay off the tree builder's sinks
 # rams would get a macro tree of their own, and dividers clocked at a leaf would delay every divided tree
@@ -32,61 +98,61 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach name {div2 div4} {
-    set net [[[sta::sta_to_db_inst [lindex [get_cells -filter "ref_name =~ AO22*" *u_clocks.u_${name}_mux.*] 0]] findITerm B1] getNet]
-    set source [[driver_of $net] getInst]
-    if {![string match SDFH* [[$source getMaster] getName]]} {
-        set source [[driver_of [[$source findITerm A] getNet]] getInst]
-    }
-    set iterm [$source findITerm CLK]
+foreach inst [list [lindex $div2_path 0] [lindex $div4_path 0]] {
+    set iterm [$inst findITerm CLK]
     lappend held [list divider $iterm [$iterm getNet]]
     $iterm disconnect
 }
 
 # the bank clock gates hang at the root too, or their trees would start at a leaf of the core tree
-foreach gate [get_cells -filter "ref_name =~ ICG*" *u_clocks.*] {
-    set iterm [[sta::sta_to_db_inst $gate] findITerm CLK]
+foreach gate [list $window_gate $transform_gate] {
+    set iterm [$gate findITerm CLK]
     lappend held [list gate $iterm [$iterm getNet]]
     $iterm disconnect
 }
 
-set core_root [root_net *u_clocks.u_core_mux.*]
-set div2_root [root_net *u_clocks.u_div2_mux.*]
-set div4_root [root_net *u_clocks.u_div4_mux.*]
-set gated [list [root_net *u_clocks.u_window_gate.*] [root_net *u_clocks.u_transform_gate.*]]
-set others [list [root_net *u_clocks.u_link_mux.*] [root_net *u_clocks.u_hclk_mux.*]]
+set trees [dict create core $core_mux div2 $div2_mux div4 $div4_mux window $window_gate transform $transform_gate]
+set others [lmap pattern {*u_clocks.u_link_mux.* *u_clocks.u_hclk_mux.*} {[output_net [db_cell $pattern "ref_name =~ AO22*"]] getName}]
 
 # one call only: a second clock_tree_synthesis in the same session stops with CTS-0065
-clock_tree_synthesis -clk_nets [lmap net [list $core_root $div2_root $div4_root {*}$gated {*}$others] {$net getName}] \
+# clusters of 32 take a level off the divided trees, while the larger core trees keep their depth
+clock_tree_synthesis -clk_nets [concat [lmap driver [dict values $trees] {[output_net $driver] getName}] $others] \
     -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size 32 -sink_clustering_max_diameter 60 -apply_ndr none
 
-# dividers back at the root, rams on the leaf net of their own tree nearest the clock pin
-proc leaf_nets {root} {
+# nets of a tree, down through the tree's own buffers
+proc tree_nets {root} {
     set found {}
     set pending [list $root]
     while {[llength $pending]} {
         set pending [lassign $pending net]
-        set registers 0
+        lappend found $net
         foreach load [$net getITerms] {
             set inst [$load getInst]
-            set master [[$inst getMaster] getName]
-            if {[$load isInputSignal] && [string match BUF* $master] && [string match clkbuf* [$inst getName]]} {
+            if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && [regexp {^(clkbuf|clock_)} [$inst getName]]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend pending $output
                 }
-            } elseif {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* $master]} {
-                incr registers
             }
-        }
-        if {$registers} {
-            lappend found $net
         }
     }
     return $found
 }
 
+proc leaf_nets {root} {
+    lmap net [tree_nets $root] {
+        set registers 0
+        foreach load [$net getITerms] {
+            if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                incr registers
+            }
+        }
+        expr {$registers ? $net : [continue]}
+    }
+}
+
+# dividers and gates back at the root, rams on the leaf net of their own tree nearest the clock pin
 foreach entry $held {
     lassign $entry kind iterm root
     if {$kind in {divider gate}} {
@@ -108,52 +174,130 @@ foreach entry $held {
     $iterm connect $best
 }
 
+# the tree builder moves each root driver to its tree's top buffer: muxes and gates go back beside the pin
+set offset 0
+foreach inst [dict values $trees] {
+    $inst setLocation [expr {$cluster_x + $offset}] [expr {$cluster_y + 540}]
+    incr offset [[$inst getMaster] getWidth]
+}
+
+# divider outputs
+# each divider flop also drives its core-side phase logic across the block, so buffers take the data loads
+# off the flop and off the inverter that feeds the mux
+proc split_data_loads {net keep} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $keep} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {![llength $loads]} return
+    lassign [[[driver_of $net] getInst] getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name divider_data
+}
+foreach path [list $div2_path $div4_path] name {div2 div4} {
+    set mux_input [[dict get $trees $name] findITerm B1]
+    split_data_loads [$mux_input getNet] $mux_input
+    set flop [lindex $path 0]
+    set first [lindex $path end]
+    split_data_loads [[$flop findITerm QN] getNet] [$first findITerm A]
+}
+
+# the enable flops beside the gates feed bank logic too, which is split off the same way
+foreach name {window transform} {
+    set enable [[dict get $trees $name] findITerm ENA]
+    split_data_loads [$enable getNet] $enable
+    set driver [[driver_of [$enable getNet]] getInst]
+    if {![string match SDFH* [[$driver getMaster] getName]]} {
+        set input [$driver findITerm A]
+        split_data_loads [$input getNet] $input
+    }
+}
+
+# trunks from the cluster to each tree's top buffer, a strong buffer at the driver and one every 100 um
+set trunk_step 100000
+dict for {name driver} $trees {
+    set tops {}
+    foreach iterm [[output_net $driver] getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+            lappend tops $iterm
+        }
+    }
+    lassign [$driver getLocation] x0 y0
+    lassign [[[lindex $tops 0] getInst] getLocation] x1 y1
+    set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($trunk_step))))}]
+    set head_pins [lmap iterm $tops {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+        set x [expr {($x0 + ($x1 - $x0) * $index / double($count)) / 1e3}]
+        set y [expr {($y0 + ($y1 - $y0) * $index / double($count)) / 1e3}]
+        set net [[sta::sta_to_db_pin [lindex $head_pins 0]] getNet]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $head_pins \
+            -location [list $x $y] -buffer_name clock_trunk_$name
+        set buffer [[driver_of [[sta::sta_to_db_pin [lindex $head_pins 0]] getNet]] getInst]
+        set head_pins [list [get_pins [$buffer getName]/A]]
+    }
+    dict set trees $name [sta::sta_to_db_pin [lindex $head_pins 0]]
+}
+detailed_placement
+global_connect
+
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_tree_latency ss
 
-# latency plan: trim the earlier of the core and divided roots until their registers meet
-proc mean_latency {clock} {
-    set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
-    set values [lmap {pin corners} $pins {dict get $corners ss}]
-    return [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-proc trim_root {net count} {
-    for {set index 0} {$index < $count} {incr index} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[$iterm isInputSignal] && ([regexp {^(clkbuf|clock_trim)} [$inst getName]] || [string match ICG* $master])} {
-                lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+# latency plan: every tree meets the latest one at its registers, within half a buffer
+# buffers go in front of a tree's root buffer, in the cluster, so they delay that tree alone
+proc tree_means {trees} {
+    set tree_of {}
+    dict for {name head} $trees {
+        set root [[[$head getInst] findITerm Y] getNet]
+        foreach net [tree_nets $root] {
+            foreach load [$net getITerms] {
+                dict set tree_of [[$load getInst] getName] $name
             }
         }
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $loads \
-            -buffer_name clock_trim_[incr ::trims]
     }
+    set sums {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            if {![dict exists $tree_of [$inst getName]]} continue
+            dict lappend sums [dict get $tree_of [$inst getName]] [dict get $corners ss]
+        }
+    }
+    return [dict map {name values} $sums {expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
 
 set trims 0
-set roots [dict create core_clk $core_root div2_clk $div2_root div4_clk $div4_root]
-for {set round 0} {$round < 10} {incr round} {
-    set means [dict map {clock net} $roots {mean_latency $clock}]
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    puts "latency plan round $round: [dict map {clock mean} $means {format %.0f $mean}] ps"
+set step 26.0
+set means [tree_means $trees]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+for {set round 0} {$round < 3} {incr round} {
+    puts "latency plan round $round: [dict map {name mean} $means {format %.0f $mean}] ps, target [format %.0f $target] ps"
     set trimmed 0
-    dict for {clock net} $roots {
-        set steps [expr {int(($target - [dict get $means $clock]) / 30)}]
-        if {$steps > 0} {
-            trim_root $net $steps
+    dict for {name head} $trees {
+        set count [expr {int(round(($target - [dict get $means $name]) / $step))}]
+        for {set index 0} {$index < $count} {incr index} {
+            set inst [$head getInst]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$head getNet] getName]] \
+                -load_pins [get_pins [$inst getName]/[[$head getMTerm] getName]] \
+                -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name clock_trim_[incr trims]
+            set head [[[driver_of [$head getNet]] getInst] findITerm A]
             incr trimmed
         }
+        dict set trees $name $head
     }
     if {!$trimmed} break
+    detailed_placement
     estimate_parasitics -placement
+    set means [tree_means $trees]
 }
 report_tree_latency ss
+write_db $build/cts_tree.odb
 
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
@@ -164,5 +308,6 @@ global_connect
 estimate_parasitics -placement
 report_clock_slack
 report_worst_slack -min
+report_design_area
 
 write_db $build/cts.odb

@@ -38,7 +38,7 @@ global_connect
 
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 puts "eco added [expr {[llength [$block getInsts]] - $before}] cells"
 

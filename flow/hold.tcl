@@ -19,5 +19,6 @@ global_connect
 estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min
+report_design_area
 
 write_db $build/hold.odb

@@ -46,6 +46,26 @@ Layout runs in order. Times are at SS after the stage named, with 5% OCV, 10% on
      - —
      - 21,929 at 51.7%
      - ``r02-final-rtl-placement.rst``
+   * - r03
+     - landing commit
+     - clock tree and hold repair
+     - −4.0
+     - −4.0
+     - +6.7 (2,318 hold buffers)
+     - —
+     - —
+     - 22,252
+     - ``r03-clock-tree.rst``
+   * - r03
+     - same
+     - global route (stopped)
+     - −30
+     - −1,586
+     - +15.8 at SS
+     - 16 on M4
+     - —
+     - —
+     - ``r03-clock-tree.rst``
 
 Function runs of the sign-off command:
 

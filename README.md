@@ -10,18 +10,18 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The block is not signed off. The specification, reference model, RTL and testbench are complete, and the RTL passes the sign-off command's design, bench, coverage and mutant checks, with no surviving mutant. The flow reaches placement and scan stitching with every clock's setup slack within 5% of its period, and its constraints pass the command's early checks. The clock tree has been built once on an earlier snapshot, with insertion delay far above the ceilings. Nothing has been routed, so routing, the GDS, DRC, LVS, power, IR drop, gate-level simulation, equivalence, crossings and sign-off timing are still open. RTL freeze has not been declared.
+The block is not signed off. The specification, reference model, RTL and testbench are complete, and the RTL passes the sign-off command's design, bench, coverage and mutant checks, with no surviving mutant. The flow reaches placement and scan stitching with every clock's setup slack within 5% of its period, and its constraints pass the command's early checks. The clock tree is built with the core and divided clocks matched at the crossing registers, but insertion at SS (about 480 ps) is above the 350 and 420 ps ceilings. Global routing left 16 overflows and nothing has been detail-routed, so routing, the GDS, DRC, LVS, power, IR drop, gate-level simulation, equivalence, crossings and sign-off timing are still open. RTL freeze has not been declared.
 
 | Closed | Open |
 |---|---|
-| specification, interface, review table (`doc/`) | clock tree to the latency plan (insertion 793 ps against 350 ps, run r01) |
-| bit-exact reference model and case files | own skew and insertion script |
+| specification, interface, review table (`doc/`) | clock insertion at SS (480 ps against 350 ps, run r03) and core skew (88 ps) |
+| bit-exact reference model and case files | global route overflow over the map SRAM |
 | RTL of every unit, nine SRAMs behind wrappers | routing, fill, GDS and the hand-off views |
 | testbench: 12 runs pass, bank rate 499.94 MS/s | whole sign-off run, `make signoff` end to end |
 | coverage and mutants pass, no survivor | |
 | divider phase and four-state reset simulations | scan shift simulation through every chain |
 | constraints for `func` and `shift`, early sign-off pass | IR drop, power, SLVT share on the final layout |
-| floorplan, power grid, placement, 8 scan chains | RTL freeze |
+| floorplan, power grid, placement, 8 scan chains, clock tree, own clock check | RTL freeze |
 
 Open items with their figures are in `signoff/pending`.
 ## Targets and results
@@ -39,8 +39,10 @@ Figures come from the RTL of commit dd3a2b4 and the flow of this commit. Runs ar
 | signal layers | M1 to M7, a third of M7 reserved evenly | M2 to M7, 33.1% in 43 stripes | r02 |
 | power mesh | M8 and M9 | M8 and M9 straps, pins on M9 | r02 |
 | SLVT share | at most 35% of cells | 23.9% (synthesis) | r02 |
-| insertion delay at SS | 350 ps core, 420 ps divided | 793, 772, 775 ps (miss) | r01 |
-| skew per domain, and core to divided at crossing registers | 80 ps, at SS and FF | not measured | open |
+| insertion delay at SS | 350 ps core, 420 ps divided | 480, 471, 477 ps mean (miss); FF 281, 272, 271 ps | r03 |
+| skew per domain at SS | 80 ps | core 88 (miss), div2 59, div4 27, hclk 9, link 20 ps | r03 |
+| skew core to divided at crossing registers | 80 ps at SS and FF | 62 and 17.5 ps at SS, 31 and 2 ps at FF | r03 |
+| global route | no overflow | 16 overflows on M4 over the map SRAM (stopped) | r03 |
 | static IR drop per rail, each SRAM at 3 mW | under 3% | not run | open |
 | planned size | about 50,000 cells, corrected to 140,000 | 145,652 cells | r02 |
 | coverage | 90% of lines and branches | pass | sign-off run lead-mutants |
