@@ -24,16 +24,17 @@ The block is not signed off. The specification, reference model, RTL and testben
 | floorplan, power grid, placement, 8 scan chains, clock tree, own clock check | RTL freeze |
 
 Open items with their figures are in `signoff/pending`.
+
 ## Targets and results
 
-Figures come from the RTL of commit dd3a2b4 and the flow of this commit. Runs are described in `runs/`.
+Figures come from the RTL of commit dd3a2b4, placed in run r02 and taken through the tree in run r03 with the flow of this commit; runs are described in `runs/`.
 
 | Target (specification) | Bar | Measured | Run |
 |---|---|---|---|
 | sustained bank rate | at least 499 MS/s (eight window units, 500 MS/s) | 499.94 MS/s | bench `sustained`, sign-off run lead-mutants2 |
 | core_clk setup at SS, placed, with scan, gates, OCV and uncertainty | within 5% of the period (−50 ps) on the way to sign-off | −33.0 ps, TNS −1,107 ps | r02 |
 | div2_clk, div4_clk, link_clk, hclk setup at SS, placed | within 5% | +664.6, +697.7, +1,088.8, +1,583.3 ps | r02 |
-| hold at FF | no violation | +8.76 ps after the tree and hold repair (earlier snapshot) | r01 |
+| hold at FF | no violation | +6.7 ps after the tree and hold repair (2,318 buffers) | r03 |
 | setup uncertainty 3% of each period, hold 10 ps, port budgets, 5% OCV | in the SDC | pass (sign-off early run, sdc 23 of 23) | r02 |
 | outline | 1.6 by 1, 52% starting utilization | 261.8 by 162.0 um core, 1.60, 51.6% | r02 |
 | signal layers | M1 to M7, a third of M7 reserved evenly | M2 to M7, 33.1% in 43 stripes | r02 |
@@ -56,7 +57,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks the reference model and its case files, runs the sign-off command on the sources (`signoff run signoff/sbc.toml --only lock,design,bench,mutants,coverage`), the divider phase and four-state reset simulations, the flow through global placement and scan stitching with its own checks, `signoff run --early` on the placed database, and the floorplan and scan script. `make place`, `make cts`, `make route` and `make finish` build the layout stage by stage under `build/sbc/`, each from the previous stage's saved database, and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off.
+It checks the reference model and its case files, runs the sign-off command on the sources (`signoff run signoff/sbc.toml --only lock,design,bench,mutants,coverage`), the divider phase and four-state reset simulations, the flow through global placement and scan stitching with its own checks, `signoff run --early` on the placed database, and the floorplan and scan script. `make place`, `make cts`, `make route` and `make finish` build the layout stage by stage under `build/sbc/`, each from the previous stage's saved database, and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off; it does not yet complete, because the route stage stops on global overflow. On this machine `make ci` took 67 minutes from a clean checkout with an empty HOME (the function checks about 20, synthesis through scan stitching of 145,652 cells and its checks about 40, the early run about 5), well above the 20 minutes that CI aims at.
 
 Tools the project needs, all used where they are installed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU Make, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (its LEF, Liberty and GDS are read in place and never copied).
 
