@@ -436,7 +436,7 @@ The outline is a rectangle 1.6 wide by 1 high at 52% starting utilization, count
 Size
 ^^^^
 
-The requirements estimate about 50,000 cells. The first synthesis (run r01 in ``runs/``) gave 140,188 cells with 17,332 um\ :sup:`2` of cell area and 16,254 flip-flops, 2.8 times the estimate, so the planned size is corrected to 140,000 cells. The transform alone is about 62,800 cells (its 16 multipliers, the even and odd sums of both blocks and their snapshot, about 9,000 flip-flops), the window array and schedule about 14,100, allocation and quantizer about 20,000 together. With the scan flip-flops swapped in, 18,695 um\ :sup:`2` of cells and 2,923 um\ :sup:`2` of macros give a core of 258.3 by 159.8 um (41,292 um\ :sup:`2`) at 52.4%, which keeps the 1.6 to 1 outline. A transform factored further, as a recursive fast cosine transform over buffered partial sums, would need a few multipliers instead of 16, but it changes the arithmetic and the architecture and has not been reviewed.
+The requirements estimate about 50,000 cells. The first synthesis (run r01 in ``runs/``) gave 140,188 cells with 17,332 um\ :sup:`2` of cell area and 16,254 flip-flops, 2.8 times the estimate, so the planned size is corrected to 140,000 cells. The transform alone is about 62,800 cells (its 16 multipliers, the even and odd sums of both blocks and their snapshot, about 9,000 flip-flops), the window array and schedule about 14,100, allocation and quantizer about 20,000 together. The RTL as it stands (run r02) gives 145,652 cells. With the scan flip-flops swapped in, 18,976 um\ :sup:`2` of cells and 2,923 um\ :sup:`2` of macros give a core of 261.8 by 162.0 um (42,410 um\ :sup:`2`) at 51.6%, inside a die of 1.6 to 1. A transform factored further, as a recursive fast cosine transform over buffered partial sums, would need a few multipliers instead of 16, but it changes the arithmetic and the architecture and has not been reviewed.
 
 Signal routing uses M1 to M7. A third of the M7 tracks, evenly spread across the block, carry routing blockages that are left free in the LEF for node buses. M8 and M9 carry the power mesh, fed at the block's M9 pins. Static IR drop stays under 3% per rail with each SRAM at 3 mW, and SLVT cells are at most 35% of all cells.
 
