@@ -12,6 +12,8 @@ export TMPDIR ?= /tmp
 export TERM ?= dumb
 
 OPENROAD := openroad -no_init -no_splash -exit -threads 4
+# routing at a fixed count of its own, since results repeat only at the same count
+ROUTE_THREADS ?= 12
 LOGS := $(BUILD_DIR)/logs
 SETUP := flow/setup.tcl
 SIGNOFF_J ?= 4
@@ -36,7 +38,7 @@ $(BUILD_DIR)/hold.inputs: flow/hold.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/route.inputs: flow/route.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/final.inputs: flow/finish.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 
-.PHONY: all synth floorplan pdn place scan cts hold route finish ci ci-model ci-sims ci-function ci-place ci-early picture signoff eco clean
+.PHONY: all synth floorplan pdn place scan cts hold route finish ci ci-model ci-sims ci-function ci-place ci-early picture signoff own-checks eco clean
 
 all: finish
 
@@ -79,7 +81,7 @@ $(BUILD_DIR)/hold.odb: $(BUILD_DIR)/hold.inputs $(BUILD_DIR)/cts.odb
 	@grep -E "^(latency|worst|tns|Design area)" $(LOGS)/hold.log || true
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs $(BUILD_DIR)/hold.odb
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
+	FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
 	@grep -E "^(clock|worst|tns|Design area|global route|detailed routing)|Total .*[0-9]+ +[0-9]+|Number of violations" $(LOGS)/route.log | tail -40 || true
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/route.odb
@@ -114,9 +116,24 @@ picture: $(BUILD_DIR)/scan.odb
 	PICTURE_ODB=$(BUILD_DIR)/scan.odb PICTURE_BOXES=$(BUILD_DIR)/picture.txt $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
 	python3 scripts/layout_picture.py $(BUILD_DIR)/picture.txt $(BUILD_DIR)/place.png 800
 
-# the whole sign-off from a clean checkout
+# the whole sign-off from a clean checkout, then the project's own checks of what the command does not measure;
+# every step runs, and the target fails if any of them failed
 signoff: $(BUILD_DIR)/final.odb
-	signoff run signoff/sbc.toml --out build/signoff/sbc -j $(SIGNOFF_J)
+	status=0; \
+	signoff run signoff/sbc.toml --out build/signoff/sbc -j $(SIGNOFF_J) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: $(BUILD_DIR)/final.odb
+	status=0; \
+	CHECK_ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/final_floorplan.log || status=1; \
+	for corner in ss ff; do \
+		CHECK_ODB=$(BUILD_DIR)/final.odb CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/final_clocks_$$corner.log || status=1; \
+	done; \
+	tests/scan_shift/run.sh build/scan_shift $(BUILD_DIR)/final.odb || status=1; \
+	tests/reset_x/run.sh build/reset_x || status=1; \
+	tests/divider_phase/run.sh build/divider_phase 1 || status=1; \
+	exit $$status
 
 # one round on the finished layout, with sign-off's parasitics in ECO_SPEF_DIR (ss.spef and ff.spef)
 eco: $(BUILD_DIR)/final.odb

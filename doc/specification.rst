@@ -189,7 +189,7 @@ The active-set selection is kept in the core and copied to hclk. After a core re
 Bank clock gates
 ^^^^^^^^^^^^^^^^
 
-Two clock gates idle the bank during frames that the carrier map marks empty. The window gate covers the window units and the transform gate covers ``sbc_transform``. Each gate is closed only while no pair of an occupied frame is in that unit, from the cycle after the last such pair has drained to the cycle before the first data of the next occupied frame enters. The ungated schedule keeps, for every pair in flight, its occupied bit and its position, and derives each enable one cycle early. The enable is then resampled by a core_clk flop beside the gate, so that the gate sees a short path from a leaf of the core tree. Capture, history, the schedule and the output strobes keep running, so an empty frame still delivers 256 sample strobes downstream, whose values are not used.
+Two clock gates idle the bank during frames that the carrier map marks empty. The window gate covers the window units and the transform gate covers ``sbc_transform``. Each gate is closed only while no pair of an occupied frame is in that unit, from the cycle after the last such pair has drained to the cycle before the first data of the next occupied frame enters. The ungated schedule keeps, for every pair in flight, its occupied bit and its position, and derives each enable one cycle early. The enable is then resampled by a core_clk flop beside the gate, clocked at the root with the gate, so that the gate's enable check sees a short path and the full period lies on the path into the resampling flop. Capture, history, the schedule and the output strobes keep running, so an empty frame still delivers 256 sample strobes downstream, whose values are not used.
 
 Carrier map and frame token
 ---------------------------
@@ -372,7 +372,7 @@ In ``func`` the test muxes pass the functional clocks. In ``shift``, with ``test
 Latency plan
 ^^^^^^^^^^^^
 
-Latency is planned, not left to the tree builder. The registers at every core-to-divided crossing get one latency target on both sides, about 330 ps at SS, at most 40 ps apart at SS and FF. The specification's ceilings are 350 ps on core_clk and 420 ps on the divided clocks, 80 ps of skew in each domain, and 80 ps between core_clk and each divided clock at the crossing registers, at SS and FF. The divided trees have far fewer sinks and are built shallower to absorb the divider's delay, and the earlier root is then trimmed with buffers after the tree is built.
+Latency is planned, not left to the tree builder. The registers at every core-to-divided crossing get one latency target on both sides, about 330 ps at SS, at most 40 ps apart at SS and FF. The specification's ceilings are 350 ps on core_clk and 420 ps on the divided clocks, 80 ps of skew in each domain, and 80 ps between core_clk and each divided clock at the crossing registers, at SS and FF. The divided trees have far fewer sinks and are built shallower to absorb the divider's delay, and the earlier root is then trimmed with buffers after the tree is built. Every cell on the clock path, from the test muxes and dividers to the tree buffers, is SLVT.
 
 Crossings
 ^^^^^^^^^
@@ -431,7 +431,7 @@ All resets are active low. Datapath registers use synchronous reset from the syn
 Floorplan
 ---------
 
-The outline is a rectangle 1.6 wide by 1 high at 52% starting utilization, counted as the cell area of the synthesized netlist with its scan flip-flops swapped in, plus the macro area, over the core area. Data flows west to east. The history SRAMs stand on the west edge with their pins facing east, the window array east of them, and the coefficient SRAMs on its east side at the north and south edges, pins facing west. The transform sits in the centre. The band SRAMs stand on the south edge and the map SRAM on the north edge beside the AHB slave, with scale, allocation and quantizer between them. The packer lies east of these, and the output buffer SRAMs stand on the east edge, pins facing west, beside the stream port. Macros are placed flush with the edges in orientation R0 or MY, with room for about five hold buffers per SRAM input.
+The outline is a rectangle 1.6 wide by 1 high at 52% starting utilization, counted as the cell area of the synthesized netlist with its scan flip-flops swapped in, plus the macro area, over the core area. Data flows west to east. The history SRAMs stand on the west edge with their pins facing east, the window array east of them, and the coefficient SRAMs on its east side at the north and south edges, pins facing west. The transform sits in the centre. The band SRAMs stand on the south edge and the map SRAM near the north edge beside the AHB slave, with scale, allocation and quantizer between them. The packer lies east of these, and the output buffer SRAMs stand on the east edge, pins facing west, beside the stream port. Macros are placed flush with the edges in orientation R0 or MY, with room for about five hold buffers per SRAM input. The map SRAM is the exception: it stands 21.6 um below the north edge, because flush with it its pin corner overflowed M4 in global routing (run r03). No port pin lies within 5 um of an SRAM on the same edge.
 
 Size
 ^^^^
@@ -572,3 +572,8 @@ Div4 to div2
    * - ``buffer_fill[8:0]``, ``frames_written[15:0]``, ``frames_dropped[15:0]``
      - ``sbc_packer`` to ``sbc_alloc``
      - held values, div4_clk
+
+RTL freeze
+----------
+
+The RTL is frozen at commit dd3a2b4, from which every layout run from r02 on was built. A later change to ``rtl/`` must name in its commit message the run report, review finding or failing test that calls for it.

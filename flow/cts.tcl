@@ -57,6 +57,16 @@ foreach pattern {*u_clocks.u_*_mux.u_select_inverter *u_clocks.u_div*_delay.* *u
 }
 set cluster [lsort -unique $cluster]
 
+# the clock path in slvt: every cell from the pin to the tree tops is on the insertion delay that
+# the latency plan caps, and the delay cells stay matched to the divider flops they stand for in shift
+set db [ord::get_db]
+foreach inst $cluster {
+    set name [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} fast]} {
+        $inst swapMaster [$db findMaster $fast]
+    }
+}
+
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set x [expr {max([$pin_box xMin], [$core xMin]) + 1000}]
@@ -104,8 +114,12 @@ foreach inst [list [lindex $div2_path 0] [lindex $div4_path 0]] {
     $iterm disconnect
 }
 
-# the bank clock gates hang at the root too, or their trees would start at a leaf of the core tree
-foreach gate [list $window_gate $transform_gate] {
+# the bank clock gates hang at the root too, or their trees would start at a leaf of the core tree,
+# and so do the flops that resample their enables: on a leaf, the enable came 400 ps late to the gate (run r03)
+set enable_flops [lmap cell [get_cells {*u_clocks.u_window_gate.enable_sample* *u_clocks.u_transform_gate.enable_sample*}] {
+    sta::sta_to_db_inst $cell
+}]
+foreach gate [list $window_gate $transform_gate {*}$enable_flops] {
     set iterm [$gate findITerm CLK]
     lappend held [list gate $iterm [$iterm getNet]]
     $iterm disconnect
@@ -117,7 +131,7 @@ set others [lmap pattern {*u_clocks.u_link_mux.* *u_clocks.u_hclk_mux.*} {[outpu
 # one call only: a second clock_tree_synthesis in the same session stops with CTS-0065
 # clusters of 32 take a level off the divided trees, while the larger core trees keep their depth
 clock_tree_synthesis -clk_nets [concat [lmap driver [dict values $trees] {[output_net $driver] getName}] $others] \
-    -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable -sink_clustering_size 32 -sink_clustering_max_diameter 60 -apply_ndr none
 
 # nets of a tree, down through the tree's own buffers
@@ -232,7 +246,7 @@ dict for {name driver} $trees {
         set x [expr {($x0 + ($x1 - $x0) * $index / double($count)) / 1e3}]
         set y [expr {($y0 + ($y1 - $y0) * $index / double($count)) / 1e3}]
         set net [[sta::sta_to_db_pin [lindex $head_pins 0]] getNet]
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $head_pins \
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $head_pins \
             -location [list $x $y] -buffer_name clock_trunk_$name
         set buffer [[driver_of [[sta::sta_to_db_pin [lindex $head_pins 0]] getNet]] getInst]
         set head_pins [list [get_pins [$buffer getName]/A]]
@@ -283,7 +297,7 @@ for {set round 0} {$round < 3} {incr round} {
         for {set index 0} {$index < $count} {incr index} {
             set inst [$head getInst]
             lassign [$inst getLocation] x y
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$head getNet] getName]] \
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [[$head getNet] getName]] \
                 -load_pins [get_pins [$inst getName]/[[$head getMTerm] getName]] \
                 -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name clock_trim_[incr trims]
             set head [[[driver_of [$head getNet]] getInst] findITerm A]

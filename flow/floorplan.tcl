@@ -88,7 +88,9 @@ place_ram *u_coef_ram0.u_macro [expr {$left + 0.28 * $core_width}] [expr {$top -
 place_ram *u_coef_ram1.u_macro [expr {$left + 0.28 * $core_width}] $bottom R0
 place_ram *u_band_ram0.u_macro [expr {$left + 0.52 * $core_width}] $bottom R0
 place_ram *u_band_ram1.u_macro [expr {$left + 0.52 * $core_width + 8.36}] $bottom MY
-place_ram *u_map_ram.u_macro [expr {$left + 0.52 * $core_width}] [expr {$top - 42.0}] R0
+# the map ram stands a 21.6 um channel below the north edge: flush with it, its pin corner met the
+# ahb pins and the register file's wires, and global routing overflowed on m4 there (run r03)
+place_ram *u_map_ram.u_macro [expr {$left + 0.52 * $core_width}] [expr {$top - 42.0 - 21.6}] R0
 place_ram *u_obuf_ram0.u_macro [expr {$right - 8.36}] $middle R0
 place_ram *u_obuf_ram1.u_macro [expr {$right - 8.36}] [expr {$middle - 33.6}] R0
 
@@ -121,14 +123,16 @@ foreach inst [$block getInsts] {
 }
 
 # pins
+# none within 5 um of a ram on the same edge, so that no pin's wires start in a ram's corner
+set pin_clearance 5.0
 set excluded {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set x0 [expr {[$box xMin] / 1e3 - $halo}]
-    set x1 [expr {[$box xMax] / 1e3 + $halo}]
-    set y0 [expr {[$box yMin] / 1e3 - $halo}]
-    set y1 [expr {[$box yMax] / 1e3 + $halo}]
+    set x0 [expr {[$box xMin] / 1e3 - $pin_clearance}]
+    set x1 [expr {[$box xMax] / 1e3 + $pin_clearance}]
+    set y0 [expr {[$box yMin] / 1e3 - $pin_clearance}]
+    set y1 [expr {[$box yMax] / 1e3 + $pin_clearance}]
     if {$x0 <= $left} { lappend excluded -exclude left:$y0-$y1 }
     if {$x1 >= $right} { lappend excluded -exclude right:$y0-$y1 }
     if {$y0 <= $bottom} { lappend excluded -exclude bottom:$x0-$x1 }

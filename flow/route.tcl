@@ -4,6 +4,8 @@ source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_stage hold
 set_propagated_clock [all_clocks]
+# scan paths stay free for hold repair, but their setup belongs to shift at 10 ns and is not repaired here
+set_false_path -setup -to [get_pins -quiet {*/SI scan_lockup_*/D}]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # global route
@@ -17,6 +19,7 @@ estimate_parasitics -global_routing
 report_clock_slack
 report_worst_slack -min
 
+repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
@@ -40,6 +43,6 @@ if {$setup < -50 || $hold < -20} {
     exit 1
 }
 
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
 report_design_area
 write_db $build/route.odb

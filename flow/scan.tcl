@@ -85,6 +85,10 @@ foreach mux [get_cells -filter "ref_name =~ AO22*" {*u_clocks.u_div2_mux.* *u_cl
     }
     lappend dividers $source
 }
+# the gate enable flops are clocked at the root beside their gates too
+foreach cell [get_cells {*u_clocks.u_window_gate.enable_sample* *u_clocks.u_transform_gate.enable_sample*}] {
+    lappend dividers [sta::sta_to_db_inst $cell]
+}
 set core_flops {}
 set divider_links {}
 foreach entry [dict get $flops core] {
@@ -173,6 +177,46 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
+
+# scan enable tree
+# scan_en reaches every scan flop, clock gate and scan-out gate; the sdc holds it constant in both
+# modes, so no repair sees its fanout: loads are split by location into groups of at most 24, level by level
+proc split_groups {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_groups [lrange $sorted $half end] $limit]]
+}
+set fanout_limit 24
+set level 0
+set scan_enable_buffers 0
+while 1 {
+    set loads {}
+    foreach iterm [$scan_enable getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend loads [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $x $y]
+    }
+    if {[llength $loads] <= $fanout_limit} break
+    set buffer [expr {$level ? "BUFx8_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+    foreach group [split_groups $loads $fanout_limit] {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1e3}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / 1e3}]
+        insert_buffer -buffer_cell $buffer -net [get_nets [$scan_enable getName]] -load_pins [lmap load $group {lindex $load 0}] \
+            -location [list $x $y] -buffer_name scan_enable_buffer
+        incr scan_enable_buffers
+    }
+    incr level
+}
+puts "scan enable tree: $scan_enable_buffers buffers in $level levels, [llength $loads] loads on the port"
 
 detailed_placement
 check_placement

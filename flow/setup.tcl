@@ -2,7 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD_DIR)
 set macros {fakeregfile_128x64 fakeram7_128x64 fakeram7_256x32 fakeram7_256x34}
 
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 suppress_message STA 1212
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -36,6 +36,9 @@ foreach corner $corners {
 proc load_stage {stage} {
     read_db $::build/$stage.odb
     read_sdc $::env(SDC_FILE)
+    # the flow leaves the scan enable and scan inputs free, so that hold repair sees the scan paths
+    # between registers, which shift times with the same trees; sign-off's modes hold them by case analysis
+    unset_case_analysis [get_ports {scan_en scan_in*}]
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
 }

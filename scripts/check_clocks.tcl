@@ -74,6 +74,30 @@ foreach clock [all_clocks] {
 }
 puts "dividers left out: [join [dict keys $dividers] {, }]"
 
+# the flops that resample the bank gates' enables are clocked at the root with their gates, and are no sinks either
+set enable_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set source [[$inst findITerm ENA] getNet]
+    while {$source ne "NULL"} {
+        set driver ""
+        foreach iterm [$source getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        if {[[$driver getMaster] isSequential]} {
+            dict set dividers [$driver getName] 1
+            lappend enable_flops [$driver getName]
+            break
+        }
+        if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} break
+        set source [[$driver findITerm A] getNet]
+    }
+}
+puts "gate enable flops left out: [join $enable_flops {, }]"
+
 # register arrivals, traced as the sign-off script does
 set latency {}
 set domain {}

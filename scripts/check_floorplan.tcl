@@ -61,19 +61,34 @@ set start [expr {100 * ($start_cells + $start_macros) / $core_area}]
 figure "starting utilization" [format "%.1f%%" $start] "52 +- 1%" [expr {abs($start - 52) <= 1}]
 figure "placed utilization" [format "%.1f%%" [expr {100 * ($placed_area + $macro_area) / $core_area}]] "report" 1
 
+# slvt share of the logic cells, taps and fillers aside
+set logic 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $name]} continue
+    incr logic
+    if {[string match *_ASAP7_75t_SL $name]} {
+        incr slvt
+    }
+}
+set share [expr {$logic ? 100.0 * $slvt / $logic : 100.0}]
+figure "slvt share" [format "%.1f%% of %d cells" $share $logic] "at most 35%" [expr {$logic > 0 && $share <= 35.0}]
+
 # macros: count, orientation, edge, keep-out and the room in front of the pins
 set sides {
     u_hist_ram0 {left MY} u_hist_ram1 {left MY}
     u_coef_ram0 {top R0} u_coef_ram1 {bottom R0}
     u_band_ram0 {bottom *} u_band_ram1 {bottom *}
-    u_map_ram {top *}
+    u_map_ram {top * 21600}
     u_obuf_ram0 {right R0} u_obuf_ram1 {right R0}
 }
 figure "macros" [llength $macros] 9 [expr {[llength $macros] == 9}]
 
 set halo 1000
 set buffer_area 0.0729
-set cells [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [continue] : $inst}}]
+# fillers of the final layout take the free room, so they are left out
+set cells [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]] ? [continue] : $inst}}]
 set cell_boxes [lmap inst $cells {box [$inst getBBox]}]
 set row_boxes [lmap row [$block getRows] {box [$row getBBox]}]
 foreach macro $macros {
@@ -85,14 +100,19 @@ foreach macro $macros {
         figure "$name place" unknown "listed ram" 0
         continue
     }
-    lassign [dict get $sides $short] edge wanted
+    lassign [dict get $sides $short] edge wanted channel
+    # every ram is flush with its edge but the map ram, which stands 21.6 um below the north edge
+    if {$channel eq ""} {
+        set channel 0
+    }
     figure "$short orientation" $orient "$wanted (R0 or MY)" [expr {$orient in {R0 MY} && [string match $wanted $orient]}]
 
     set gaps [dict create \
         left [expr {[$box xMin] - [$core xMin]}] right [expr {[$core xMax] - [$box xMax]}] \
         bottom [expr {[$box yMin] - [$core yMin]}] top [expr {[$core yMax] - [$box yMax]}]]
     set gap [dict get $gaps $edge]
-    figure "$short flush $edge" [format "%.3f um" [microns $gap]] "0 to 0.05 um" [expr {$gap >= 0 && $gap <= 50}]
+    figure "$short from $edge" [format "%.3f um" [microns $gap]] [format "%.2f to %.2f um" [microns $channel] [microns [expr {$channel + 50}]]] \
+        [expr {$gap >= $channel && $gap <= $channel + 50}]
 
     set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
     set clashes 0
@@ -286,6 +306,35 @@ proc family_of {tree} {
     return core
 }
 
+# next element of a chain on a net, through the buffers that hold repair puts on scan paths
+proc chain_next {net depth} {
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI" && [string match SDFH* $master]} {
+            return $inst
+        } elseif {$pin eq "D" && [string match DLL* $master]} {
+            return $inst
+        } elseif {$pin eq "A" && [string match scan_out_gate* [$inst getName]]} {
+            return $inst
+        }
+    }
+    if {$depth >= 16} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set next [chain_next [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+            if {$next ne ""} {
+                return $next
+            }
+        }
+    }
+    return ""
+}
+
 set scan_flops [lmap inst $cells {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 set visited 0
 set chain_faults {}
@@ -297,19 +346,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set last ""
     set families {}
     while {$net ne "NULL"} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {$pin eq "SI" && [string match SDFH* $master]} {
-                set next $inst
-            } elseif {$pin eq "D" && [string match DLL* $master]} {
-                set next $inst
-            } elseif {$pin eq "A" && [string match scan_out_gate* [$inst getName]]} {
-                set next $inst
-            }
-        }
+        set next [chain_next $net 0]
         if {$next eq ""} {
             lappend chain_faults "chain $chain breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
             break

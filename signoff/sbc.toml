@@ -84,3 +84,75 @@ load_ff = 4.0
 top = "sbc_test_mode_tb"
 files = ["tb/sbc_test_mode_tb.sv"]
 plusargs = ["+test=scan_clock"]
+
+# scan lockup latches, open while the launching clock is low
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree, added by the scan stitching"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave takes single word transfers: bursts and protection are not used, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY (Interface, AHB-Lite slave)"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clocks.u_core_reset_sync.first_stage", "u_regs.u_sync.first_stage"]
+reason = "core reset into the core reset synchronizer, and into the hclk synchronizer that raises CORE_DOWN"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_clocks.u_link_reset_sync.first_stage"]
+reason = "stream reset into its link_clk synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_req", "cfg_ack", "map_req", "map_ack", "coef_req", "coef_ack", "swap_req", "swap_ack", "status_req", "status_ack", "div4_reset",
+    "flush_req", "flush_ack", "link_flush_req"]
+gated_by = ["core_reset", "div2_reset", "div4_reset", "link_reset", "u_packer.flush_state", "u_stream.link_state"]
+reason = "four-phase handshake levels and the core-down level, two flip-flops in the receiving domain, cleared by its own reset (Specification, Crossings)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packer.write_pointer_gray", "length_pointer_gray", "read_pointer_gray", "length_read_gray"]
+gated_by = ["div4_reset", "link_reset", "u_packer.flush_state", "u_stream.link_state"]
+reason = "Gray pointers of the output buffer and its length FIFO, stepping by one, two flip-flops in the reading domain, cleared while the buffer is flushed (Specification, Output buffer and stream)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_bias", "cfg_budget", "cfg_gain", "cfg_target", "cfg_active_set"]
+reason = "configuration held in hclk during the cfg handshake and taken by the core side after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["coef_addr", "coef_wdata", "coef_write"]
+reason = "coefficient access held in hclk during the coef handshake and taken by the window after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["coef_rdata"]
+reason = "coefficient read data held by the window until the hclk side has seen the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["map_addr", "map_wdata", "map_write"]
+reason = "map write held in hclk during the map handshake and written by allocation after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["map_rdata"]
+reason = "map read data held by allocation until the hclk side has seen the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status_frames", "status_dropped", "status_overruns", "status_fill", "status_events", "status_active_set"]
+reason = "status copies held by allocation during the status handshake and taken by hclk after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["frame_lengths"]
+reason = "length FIFO words, read on link_clk only behind the synchronized Gray write pointer of the length FIFO"
