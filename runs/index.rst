@@ -67,6 +67,37 @@ Layout runs in order. Times are at SS after the stage named, with 5% OCV, 10% on
      - —
      - ``r03-clock-tree.rst``
 
+   * - r04
+     - landing commit
+     - placement
+     - +16.9
+     - 0
+     - —
+     - —
+     - —
+     - 22,026 at 52%
+     - ``r04-full-pass.rst``
+   * - r04
+     - same
+     - clock tree and hold repair
+     - −189.0 (a scan path that only the flow times)
+     - −189.0
+     - +8.45 (2,332 hold buffers)
+     - —
+     - —
+     - 22,350
+     - ``r04-full-pass.rst``
+   * - r04
+     - same
+     - detailed route and finish, extracted
+     - +178.8
+     - 0
+     - −7.3 (sign-off, 27 endpoints)
+     - 0
+     - 0 (router), pass (DRC deck)
+     - 22,426 at 53%
+     - ``r04-full-pass.rst``
+
 Function runs of the sign-off command:
 
 .. list-table::
