@@ -24,5 +24,14 @@ Each check that the project writes was run once on a deliberately broken input, 
    * - ``flow/check_place.tcl``
      - the ``func`` constraints with one more bound on a pin that does not exist, on the placed database of run r02
      - exit 1: ``FAIL ... get_pins u_nowhere.first_stage*/D matches nothing``
+   * - ``scripts/check_floorplan.tcl``, SLVT share
+     - the final database of run r04 with two cells in five swapped to SLVT
+     - exit 1: ``slvt share 53.0% of 147954 cells at most 35% MISS``
+   * - ``scripts/check_clocks.tcl``
+     - the extracted final database of run r04 at SS, a real miss
+     - exit 1: ``core_clk skew 87.1 ps limit 80 MISS``
+   * - ``tests/scan_shift/run.sh``
+     - the stitched netlist of run r04 with one scan input cut, with one scan enable tied low, and with two scan inputs swapped
+     - exit 1 each time: ``chain 2 not traced FAIL``; ``chain 3 ... 501 mismatches, 0 unknown of 1025 bits from cycle 2610 FAIL``; ``scan flops: 1 on no chain, 0 on two chains FAIL``
 
-On the design itself each of them passes (run r02).
+On the design itself each of them passes (run r02), but for the clock check at SS (run r04), whose miss is listed in ``signoff/pending``.

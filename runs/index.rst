@@ -127,3 +127,7 @@ Function runs of the sign-off command:
      - bench from zeros, all ones and random states
      - all ones failed, then passed after the fixes
      - ``b02-random-start.rst``
+   * - sbc (r04)
+     - every check, on the final layout of run r04
+     - fail: 24 pass, slack, clocks, electrical, ir and record fail
+     - ``r04-full-pass.rst``
