@@ -14,6 +14,7 @@ export TERM ?= dumb
 OPENROAD := openroad -no_init -no_splash -exit -threads 4
 # routing at a fixed count of its own, since results repeat only at the same count
 ROUTE_THREADS ?= 12
+ECO_THREADS ?= 12
 LOGS := $(BUILD_DIR)/logs
 SETUP := flow/setup.tcl
 SIGNOFF_J ?= 4
@@ -36,6 +37,7 @@ $(BUILD_DIR)/scan.inputs: flow/scan.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/cts.inputs: flow/cts.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/hold.inputs: flow/hold.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/route.inputs: flow/route.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
+$(BUILD_DIR)/eco.inputs: flow/eco.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/final.inputs: flow/finish.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 
 .PHONY: all synth floorplan pdn place scan cts hold route finish ci ci-model ci-sims ci-function ci-place ci-early picture signoff own-checks eco clean
@@ -50,6 +52,7 @@ scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
 hold: $(BUILD_DIR)/hold.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
@@ -83,6 +86,11 @@ $(BUILD_DIR)/hold.odb: $(BUILD_DIR)/hold.inputs $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs $(BUILD_DIR)/hold.odb
 	FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
 	@grep -E "^(clock|worst|tns|Design area|global route|detailed routing)|Total .*[0-9]+ +[0-9]+|Number of violations" $(LOGS)/route.log | tail -40 || true
+
+# repairs on the routed layout with extracted parasitics; not yet in the chain to the final database
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs $(BUILD_DIR)/route.odb
+	FLOW_THREADS=$(ECO_THREADS) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log > /dev/null
+	@grep -E "^(clock|worst|tns|eco|Design area)|Number of violations" $(LOGS)/eco.log | tail -20 || true
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/route.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log > /dev/null
@@ -135,10 +143,6 @@ own-checks: $(BUILD_DIR)/final.odb
 	tests/divider_phase/run.sh build/divider_phase 1 || status=1; \
 	exit $$status
 
-# one round on the finished layout, with sign-off's parasitics in ECO_SPEF_DIR (ss.spef and ff.spef)
-eco: $(BUILD_DIR)/final.odb
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log > /dev/null
-	@grep -E "^(clock|eco)" $(LOGS)/eco.log || true
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -110,16 +110,32 @@ The failures, from the command's own lines:
 ECO on the routed layout (r04e)
 -------------------------------
 
-``flow/eco.tcl`` now stands between routing and finishing. It extracts the routed layout, loads the fast corner alone (with both corners in one session, the divided clocks took the slow latency up to their dividers at FF too, and hold repair reported 1,021 misses instead of 223), and then:
+``flow/eco.tcl`` (``make eco``) reads the routed database, extracts it, loads the fast corner alone, and then:
 
 - moves the link and hclk select inverters beside their muxes and buffers ``test_mode`` at its pin and at each group of muxes,
 - removes the tree builder's dummy loads from leaves over 32 and moves each SRAM clock pin on such a leaf to a buffer of its own on the net above,
 - upsizes the buffers of leaves that spread over more than 50 um (16 of them) to BUFx16f,
-- reconnects both shift delay cells to the core root, where the divider flops are,
+- reconnects both shift delay cells to the core root, where the divider flops are, and removes the tree buffers that fed only them,
 - trims the hclk and link trees with eight buffers each, up to the core trees' arrival,
-- repairs hold with a 5 ps margin (354 buffers), then reroutes the 769 touched nets incrementally.
+- repairs hold with a 5 ps margin, and routes the layout again.
 
-Global routing in incremental mode stopped with ``GRT-0116 Global routing finished with congestion`` after restoring the routed nets, with no overflow listed. The stage lets it pass and leaves the cleanup to the detailed router.
+It is not yet in the chain to the final database. Its rounds so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Result
+   * - hold repair with SS and FF loaded together
+     - 1,021 hold misses down to −46.9 ps, where FF alone has 223 down to −23.7 ps: with both corners loaded the divided clocks took the slow latency up to their dividers at FF too. Stopped.
+   * - FF alone, hold only, incremental routing
+     - 34 buffers; incremental global routing stopped with ``GRT-0116 Global routing finished with congestion`` and no overflow listed. Stopped for the other repairs.
+   * - all repairs, incremental routing with congestion allowed
+     - 354 hold buffers, 384 cells added, 16 resized, 769 nets touched; detailed routing stood at 3,202,664 markers at 80% of its first iteration, 12 minutes in. Stopped.
+   * - all repairs, every wire destroyed and the block routed again
+     - ``DRT-0222 Pin clkbuf_1_0__f_core_root/Y is not visited by any guide``: the tree buffers that had fed only the shift delay cells were left without loads. They are now removed.
+   * - the same with those buffers removed
+     - not finished when this record was written; none of these figures comes from it
 
 What was not checked
 --------------------

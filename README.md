@@ -10,7 +10,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The block is not signed off. The RTL is frozen at commit dd3a2b4. The flow takes it to a routed, filled GDS with no router violation, and the whole sign-off run on that layout (run r04) passed 24 checks, among them the bench, coverage, mutants, gate-level simulation, equivalence, crossings, routing, DRC, LVS and power. It failed hold (27 SRAM inputs at FF in `func` by up to 7.3 ps, and scan-clock skew between trees in `shift`), clock slew on a few wide leaf nets, electrical limits on the test-mode select and on 46 leaf buffers, and static IR drop (3.60% against 3%). Each miss, its figure and its cause are in `signoff/pending` and `runs/r04-full-pass.rst`. An ECO stage that addresses the timing, clock and electrical misses on the routed layout (`flow/eco.tcl`) has been written; its result has not been through the sign-off command.
+The block is not signed off. The RTL is frozen at commit dd3a2b4. The flow takes it to a routed, filled GDS with no router violation, and the whole sign-off run on that layout (run r04) passed 24 checks, among them the bench, coverage, mutants, gate-level simulation, equivalence, crossings, routing, DRC, LVS and power. It failed hold (27 SRAM inputs at FF in `func` by up to 7.3 ps, and scan-clock skew between trees in `shift`), clock slew on a few wide leaf nets, electrical limits on the test-mode select and on 46 leaf buffers, and static IR drop (3.60% against 3%). Each miss, its figure and its cause are in `signoff/pending` and `runs/r04-full-pass.rst`. An ECO stage for the timing, clock and electrical misses on the routed layout (`flow/eco.tcl`, `make eco`) is written but not yet in the chain to the final database: none of its rounds has finished routing, and none has been through the sign-off command.
 
 | Closed | Open |
 |---|---|
@@ -20,7 +20,7 @@ The block is not signed off. The RTL is frozen at commit dd3a2b4. The flow takes
 | testbench: 12 runs pass, bank rate 499.94 MS/s | static IR drop on VDD (3.60% against 3%) |
 | coverage and mutants pass, no survivor; coverage in CI | core_clk skew at SS (87.1 ps against 80) |
 | gate-level simulation, equivalence, RTL match, structure, crossings | the run record (`runs/signoff.csv`) |
-| routing with no violation, DRC, LVS, grid, placement, macros, power | sign-off of the ECO stage's layout |
+| routing with no violation, DRC, LVS, grid, placement, macros, power | the ECO stage, and `make signoff` in one piece from a clean checkout |
 | clock insertion within 350 and 420 ps, crossings within 40 ps | |
 | scan shift simulation through all eight chains, four-state reset and divider phase simulations | |
 
@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the reference model and its case files, runs the sign-off command on the sources (`signoff run signoff/sbc.toml --only lock,design,bench,mutants,coverage`), the divider phase and four-state reset simulations, the flow through global placement and scan stitching with its own checks, `signoff run --early` on the placed database, and the floorplan and scan script. On this machine `make ci` took 67 minutes from a clean checkout with an empty HOME, well above the 20 minutes that CI aims at.
 
-`make place`, `make cts`, `make route`, `make eco` and `make finish` build the layout stage by stage under `build/sbc/`, each from the previous stage's saved database, and a stage is redone when its inputs' content changes. `make signoff` rebuilds everything from a clean checkout to GDS, runs the whole sign-off, and then `make own-checks`: the floorplan and clock scripts on the final database at SS and FF, the scan shift simulation, and the four-state reset and divider phase simulations. It takes several hours (synthesis through hold repair about 1 hour, routing 50 minutes at 12 threads, the sign-off run 96 minutes at 6 jobs) and has not been run from a clean checkout in one piece.
+`make place`, `make cts`, `make route` and `make finish` build the layout stage by stage under `build/sbc/`, each from the previous stage's saved database, and a stage is redone when its inputs' content changes. `make eco` writes the ECO stage's database from the routed one, beside the chain. `make signoff` rebuilds everything from a clean checkout to GDS, runs the whole sign-off, and then `make own-checks`: the floorplan and clock scripts on the final database at SS and FF, the scan shift simulation, and the four-state reset and divider phase simulations. It takes several hours (synthesis through hold repair about 1 hour, routing 50 minutes at 12 threads, the sign-off run 96 minutes at 6 jobs) and has not been run from a clean checkout in one piece.
 
 Tools the project needs, all used where they are installed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU Make, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (its LEF, Liberty and GDS are read in place and never copied).
 
