@@ -119,7 +119,7 @@ ECO on the routed layout (r04e)
 - trims the hclk and link trees with eight buffers each, up to the core trees' arrival,
 - repairs hold with a 5 ps margin, and routes the layout again.
 
-It is not yet in the chain to the final database. Its rounds so far:
+It is not yet in the chain to the final database. Its rounds:
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,7 @@ It is not yet in the chain to the final database. Its rounds so far:
    * - all repairs, every wire destroyed and the block routed again
      - ``DRT-0222 Pin clkbuf_1_0__f_core_root/Y is not visited by any guide``: the tree buffers that had fed only the shift delay cells were left without loads. They are now removed.
    * - the same with those buffers removed
-     - not finished when this record was written; none of these figures comes from it
+     - 384 cells added (354 hold buffers), 16 resized, three tree buffers removed; detailed routing went from 31,068 markers after its first iteration to 0, as the first route did, in about 50 minutes at 12 threads; 718,640 um of wire, 22,452 um\ :sup:`2`. ``eco.odb`` was written. The flow's own extraction of it, one corner a session in ``func``, reads hold +4.35 ps at FF (−23.7 ps before) and +22.3 ps at SS, and setup +178.4 ps at SS (+178.8 before). No final database, GDS or sign-off run was made from it.
 
 What was not checked
 --------------------

@@ -10,7 +10,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The block is not signed off. The RTL is frozen at commit dd3a2b4. The flow takes it to a routed, filled GDS with no router violation, and the whole sign-off run on that layout (run r04) passed 24 checks, among them the bench, coverage, mutants, gate-level simulation, equivalence, crossings, routing, DRC, LVS and power. It failed hold (27 SRAM inputs at FF in `func` by up to 7.3 ps, and scan-clock skew between trees in `shift`), clock slew on a few wide leaf nets, electrical limits on the test-mode select and on 46 leaf buffers, and static IR drop (3.60% against 3%). Each miss, its figure and its cause are in `signoff/pending` and `runs/r04-full-pass.rst`. An ECO stage for the timing, clock and electrical misses on the routed layout (`flow/eco.tcl`, `make eco`) is written but not yet in the chain to the final database: none of its rounds has finished routing, and none has been through the sign-off command.
+The block is not signed off. The RTL is frozen at commit dd3a2b4. The flow takes it to a routed, filled GDS with no router violation, and the whole sign-off run on that layout (run r04) passed 24 checks, among them the bench, coverage, mutants, gate-level simulation, equivalence, crossings, routing, DRC, LVS and power. It failed hold (27 SRAM inputs at FF in `func` by up to 7.3 ps, and scan-clock skew between trees in `shift`), clock slew on a few wide leaf nets, electrical limits on the test-mode select and on 46 leaf buffers, and static IR drop (3.60% against 3%). Each miss, its figure and its cause are in `signoff/pending` and `runs/r04-full-pass.rst`. An ECO stage for the timing, clock and electrical misses on the routed layout (`flow/eco.tcl`, `make eco`) is written but not yet in the chain to the final database. Its last round routed with no violation, and the flow's own extraction then read hold +4.35 ps at FF in `func` (−23.7 ps before); no GDS was written from it and it has not been through the sign-off command.
 
 | Closed | Open |
 |---|---|
