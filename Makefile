@@ -87,12 +87,12 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs $(BUILD_DIR)/hold.odb
 	FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
 	@grep -E "^(clock|worst|tns|Design area|global route|detailed routing)|Total .*[0-9]+ +[0-9]+|Number of violations" $(LOGS)/route.log | tail -40 || true
 
-# repairs on the routed layout with extracted parasitics; not yet in the chain to the final database
+# repairs on the routed layout with extracted parasitics, then a full reroute
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs $(BUILD_DIR)/route.odb
 	FLOW_THREADS=$(ECO_THREADS) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log > /dev/null
 	@grep -E "^(clock|worst|tns|eco|Design area)|Number of violations" $(LOGS)/eco.log | tail -20 || true
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/eco.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log > /dev/null
 	@grep -E "^(clock|worst|tns|latency|Design area)|^\[(ERROR|WARNING)\]|PSM-0" $(LOGS)/finish.log || true
 
@@ -124,11 +124,12 @@ picture: $(BUILD_DIR)/scan.odb
 	PICTURE_ODB=$(BUILD_DIR)/scan.odb PICTURE_BOXES=$(BUILD_DIR)/picture.txt $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
 	python3 scripts/layout_picture.py $(BUILD_DIR)/picture.txt $(BUILD_DIR)/place.png 800
 
-# the whole sign-off from a clean checkout, then the project's own checks of what the command does not measure;
+# the whole sign-off from a clean checkout, its figures written to runs/signoff.csv, then the project's own checks of
+# what the command does not measure;
 # every step runs, and the target fails if any of them failed
 signoff: $(BUILD_DIR)/final.odb
 	status=0; \
-	signoff run signoff/sbc.toml --out build/signoff/sbc -j $(SIGNOFF_J) || status=1; \
+	signoff run signoff/sbc.toml --record --out build/signoff/sbc -j $(SIGNOFF_J) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
