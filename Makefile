@@ -37,7 +37,7 @@ $(BUILD_DIR)/scan.inputs: flow/scan.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/cts.inputs: flow/cts.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/hold.inputs: flow/hold.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/route.inputs: flow/route.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
-$(BUILD_DIR)/eco.inputs: flow/eco.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
+$(BUILD_DIR)/eco.inputs: flow/eco.tcl flow/eco_plan.tcl flow/eco_route.tcl flow/trims.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/final.inputs: flow/finish.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 
 .PHONY: all synth floorplan pdn place scan cts hold route finish ci ci-model ci-sims ci-function ci-place ci-early picture signoff own-checks eco clean
@@ -87,10 +87,17 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs $(BUILD_DIR)/hold.odb
 	FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
 	@grep -E "^(clock|worst|tns|Design area|global route|detailed routing)|Total .*[0-9]+ +[0-9]+|Number of violations" $(LOGS)/route.log | tail -40 || true
 
-# repairs on the routed layout with extracted parasitics, then a full reroute
+# repairs on the routed layout with extracted parasitics, then a full reroute: the trims are planned first, in a
+# session of their own for each mode, then func repairs at FF, then shift's hold repair and the route
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs $(BUILD_DIR)/route.odb
-	FLOW_THREADS=$(ECO_THREADS) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log > /dev/null
-	@grep -E "^(clock|worst|tns|eco|Design area)|Number of violations" $(LOGS)/eco.log | tail -20 || true
+	for mode in func shift; do \
+		PLAN_MODE=$$mode $(OPENROAD) flow/eco_plan.tcl 2>&1 | tee $(LOGS)/eco_plan_$$mode.log > /dev/null || exit 1; \
+		grep -E "^eco_plan" $(LOGS)/eco_plan_$$mode.log || true; \
+	done
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log > /dev/null
+	@grep -E "^(clock|worst|tns|eco)" $(LOGS)/eco.log | tail -20 || true
+	FLOW_THREADS=$(ECO_THREADS) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco_route.tcl 2>&1 | tee $(LOGS)/eco_route.log > /dev/null
+	@grep -E "^(worst|tns|eco_route|Design area)|Number of violations" $(LOGS)/eco_route.log | tail -20 || true
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/eco.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log > /dev/null

@@ -49,7 +49,10 @@ set div4_path [divider_path div4]
 # wires between them cost more than the trees; moved after placement and legalized, since a fence breaks timing-driven placement
 set cluster [list $core_mux $div2_mux $div4_mux $window_gate $transform_gate {*}$div2_path {*}$div4_path]
 # synthesis merged the core-side phase replicas into the divider flops
-foreach pattern {*u_clocks.u_*_mux.u_select_inverter *u_clocks.u_div*_delay.* *u_clocks.u_window_gate.enable_sample*
+# only the select inverters of the core and divided muxes: those of the link and hclk muxes stand east and north
+# with their muxes, and pulled here they drove their muxes over 200 um with a slew of 1.18 ns (sign-off run of r04)
+foreach pattern {*u_clocks.u_core_mux.u_select_inverter *u_clocks.u_div2_mux.u_select_inverter
+        *u_clocks.u_div4_mux.u_select_inverter *u_clocks.u_div*_delay.* *u_clocks.u_window_gate.enable_sample*
         *u_clocks.u_transform_gate.enable_sample*} {
     foreach cell [get_cells $pattern] {
         lappend cluster [sta::sta_to_db_inst $cell]
@@ -113,6 +116,14 @@ foreach inst [list [lindex $div2_path 0] [lindex $div4_path 0]] {
     lappend held [list divider $iterm [$iterm getNet]]
     $iterm disconnect
 }
+# the delay cells that stand for the dividers' clock-to-output in shift hang where the dividers hang: as sinks,
+# the tree builder put them on a core tree buffer behind the trims, and the divided trees ran 250 ps late in
+# shift (sign-off run of r04)
+foreach cell [get_cells *u_clocks.u_div*_delay.u_delay] {
+    set iterm [[sta::sta_to_db_inst $cell] findITerm A]
+    lappend held [list divider $iterm [$iterm getNet]]
+    $iterm disconnect
+}
 
 # the bank clock gates hang at the root too, or their trees would start at a leaf of the core tree,
 # and so do the flops that resample their enables: on a leaf, the enable came 400 ps late to the gate (run r03)
@@ -129,10 +140,57 @@ set trees [dict create core $core_mux div2 $div2_mux div4 $div4_mux window $wind
 set others [lmap pattern {*u_clocks.u_link_mux.* *u_clocks.u_hclk_mux.*} {[output_net [db_cell $pattern "ref_name =~ AO22*"]] getName}]
 
 # one call only: a second clock_tree_synthesis in the same session stops with CTS-0065
-# clusters of 32 take a level off the divided trees, while the larger core trees keep their depth
+# clusters of 30 take a level off the divided trees, while the larger core trees keep their depth; the tree
+# builder's dummy loads took leaves of 32 to 33 and 34 against the fanout limit of 32 (sign-off run of r04)
 clock_tree_synthesis -clk_nets [concat [lmap driver [dict values $trees] {[output_net $driver] getName}] $others] \
     -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -sink_clustering_enable -sink_clustering_size 32 -sink_clustering_max_diameter 60 -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none
+
+# wide leaves
+# some leaf clusters spread over 50 to 96 um, and their far registers saw 185 ps of clock slew at TT against 60 in
+# the sign-off run of r04, and still 124 ps once their buffers were upsized (r04e): a leaf that spreads over more
+# than 40 um (width and height) is split in two along its longer side, the second half on a copy of its buffer
+# driven from the same net, each buffer at the centre of its half
+set split_leaves 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= 40000} continue
+    set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set leaf [$driver getInst]
+    set name [$leaf getName]_split
+    set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] inst [list $leaf $copy] {
+        set sx 0
+        set sy 0
+        foreach sink $group {
+            lassign $sink iterm x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            if {$inst eq $copy} {
+                $iterm connect $copy_net
+            }
+        }
+        $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+        $inst setPlacementStatus PLACED
+    }
+    incr split_leaves
+}
+puts "wide leaves split: $split_leaves"
 
 # nets of a tree, down through the tree's own buffers
 proc tree_nets {root} {
@@ -167,6 +225,7 @@ proc leaf_nets {root} {
 }
 
 # dividers and gates back at the root, rams on the leaf net of their own tree nearest the clock pin
+set ram_buffers 0
 foreach entry $held {
     lassign $entry kind iterm root
     if {$kind in {divider gate}} {
@@ -185,7 +244,20 @@ foreach entry $held {
             set best_distance $distance
         }
     }
-    $iterm connect $best
+    # on a buffer of its own beside the ram, driven from the net above that leaf: on the leaf itself a ram took it
+    # over the fanout limit and clocked the ram after the registers that drive its inputs (hold at FF -7.3 ps on 27
+    # ram inputs in the sign-off run of r04)
+    # (by odb: insert_buffer takes a single load only once parasitics are estimated)
+    set parent [[[[driver_of $best] getInst] findITerm A] getNet]
+    set name clock_ram_[incr ram_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 }
 
 # the tree builder moves each root driver to its tree's top buffer: muxes and gates go back beside the pin
@@ -194,6 +266,9 @@ foreach inst [dict values $trees] {
     $inst setLocation [expr {$cluster_x + $offset}] [expr {$cluster_y + 540}]
     incr offset [[$inst getMaster] getWidth]
 }
+
+# insert_buffer takes a single load only once parasitics are estimated
+estimate_parasitics -placement
 
 # divider outputs
 # each divider flop also drives its core-side phase logic across the block, so buffers take the data loads
@@ -229,6 +304,54 @@ foreach name {window transform} {
     }
 }
 
+# test-mode select
+# test_mode is constant in both modes, so no repair buffers it: one buffer beside each group of muxes that it
+# selects, and one at the pin for the rest (its slew was 1.18 ns against 0.32 in the sign-off run of r04)
+proc pin_of {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+# the link and hclk select inverters go beside their muxes, which the placer left 35 and 70 um apart
+foreach name {link hclk} {
+    lassign [[$block findInst u_clocks.u_${name}_mux.u_mux] getLocation] x y
+    [$block findInst u_clocks.u_${name}_mux.u_select_inverter] setLocation $x $y
+}
+set test_net [[$block findBTerm test_mode] getNet]
+foreach name {link hclk core} {
+    set loads {}
+    foreach iterm [$test_net getITerms] {
+        set owner [[$iterm getInst] getName]
+        if {[string match u_clocks.u_${name}_mux.* $owner] || ($name eq "core" && [string match u_clocks.u_div* $owner])} {
+            lappend loads [pin_of $iterm]
+        }
+    }
+    lassign [[$block findInst u_clocks.u_${name}_mux.u_mux] getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$test_net getName]] -load_pins $loads \
+        -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name test_mode_buffer
+}
+# repeaters every 80 um on the legs from the pin to each group's buffer: from a buffer at the pin alone, the legs
+# east and north reached the group buffers with 0.46 ns of slew (sign-off run of r04e)
+set pin_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
+set pin_x [expr {[$pin_box xCenter] / 1e3}]
+set pin_y [expr {[$core yMin] / 1e3 + 1.0}]
+foreach iterm [$test_net getITerms] {
+    if {![string match test_mode_buffer* [[$iterm getInst] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x1 y1
+    set x1 [expr {$x1 / 1e3}]
+    set y1 [expr {$y1 / 1e3}]
+    set count [expr {int(ceil((abs($x1 - $pin_x) + abs($y1 - $pin_y)) / 80.0))}]
+    set head [pin_of $iterm]
+    for {set index [expr {$count - 1}]} {$index >= 1} {incr index -1} {
+        set net [[sta::sta_to_db_pin $head] getNet]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $head \
+            -location [list [expr {$pin_x + ($x1 - $pin_x) * $index / double($count)}] \
+            [expr {$pin_y + ($y1 - $pin_y) * $index / double($count)}]] -buffer_name test_mode_repeater
+        set head [get_pins [[[driver_of [[sta::sta_to_db_pin $head] getNet]] getInst] getName]/A]
+    }
+}
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$test_net getName]] \
+    -load_pins [lmap iterm [$test_net getITerms] {pin_of $iterm}] \
+    -location [list $pin_x $pin_y] -buffer_name test_mode_buffer
+
 # trunks from the cluster to each tree's top buffer, a strong buffer at the driver and one every 100 um
 set trunk_step 100000
 dict for {name driver} $trees {
@@ -252,6 +375,21 @@ dict for {name driver} $trees {
         set head_pins [list [get_pins [$buffer getName]/A]]
     }
     dict set trees $name [sta::sta_to_db_pin [lindex $head_pins 0]]
+}
+
+# the link and hclk trees stay beside their pins, but scan_clk drives them with the core trees in shift: the
+# latency plan trims them to the same target through a head buffer at their mux, or the hclk registers that write
+# the map ram and the stream outputs led the core trees by 170 ps in shift (sign-off run of r04); in func their
+# ports' budgets follow their trees' mean arrival
+foreach name {link hclk} {
+    set mux [db_cell *u_clocks.u_${name}_mux.* "ref_name =~ AO22*"]
+    set net [output_net $mux]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [pin_of $iterm] : [continue]}}]
+    lassign [$mux getLocation] x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name clock_trunk_$name
+    set buffer [[driver_of [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] getInst]
+    dict set trees $name [$buffer findITerm A]
 }
 detailed_placement
 global_connect

@@ -9,11 +9,10 @@ set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set block [ord::get_db_block]
 
-# extracted parasitics
-# the estimates that the tree and hold stages used make clock wires slower than extraction does, which
-# moved the trees apart and left the rams' inputs short of hold at FF (run r04)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# extracted parasitics, as sign-off extracts them
+# the tree and hold stages judged the layout on placement estimates, which left the rams' inputs short of hold at
+# FF (run r04)
+extract_layout
 report_clock_slack
 report_worst_slack -min
 report_tns -min
@@ -40,40 +39,6 @@ proc driver_of {net} {
 proc pin_of {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
-
-# test-mode select
-# the tree stage pulled every mux's select inverter into the clock cluster at the west edge, also those of the
-# link and hclk muxes, which stand east and north; test_mode is constant in both modes, so no repair buffered it
-foreach name {link hclk} {
-    set mux [$block findInst u_clocks.u_${name}_mux.u_mux]
-    set inverter [$block findInst u_clocks.u_${name}_mux.u_select_inverter]
-    lassign [$mux getLocation] x y
-    $inverter setPlacementStatus PLACED
-    $inverter setLocation $x $y
-    foreach iterm [$inverter getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            dict set edited [[$iterm getNet] getName] [$iterm getNet]
-        }
-    }
-}
-set test_net [[$block findBTerm test_mode] getNet]
-foreach name {link hclk core} {
-    set loads {}
-    foreach iterm [$test_net getITerms] {
-        set owner [[$iterm getInst] getName]
-        if {[string match u_clocks.u_${name}_mux.* $owner] || ($name eq "core" && [string match u_clocks.u_div* $owner])} {
-            lappend loads [pin_of $iterm]
-        }
-    }
-    lassign [[$block findInst u_clocks.u_${name}_mux.u_mux] getLocation] x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$test_net getName]] -load_pins $loads \
-        -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name test_mode_buffer
-}
-set pin_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
-set core [$block getCoreArea]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$test_net getName]] \
-    -load_pins [lmap iterm [$test_net getITerms] {pin_of $iterm}] \
-    -location [list [expr {[$pin_box xCenter] / 1e3}] [expr {[$core yMin] / 1e3 + 1.0}]] -buffer_name test_mode_buffer
 
 # clock leaf fanout
 # leaves were clustered at 32 registers, and the tree's dummy loads and the rams hung on them took some to 34
@@ -124,60 +89,44 @@ foreach net [$block getNets] {
     puts "eco: [$buffer getName] upsized for a leaf of [format %.0f [expr {([$box dx] + [$box dy]) / 1e3}]] um"
 }
 
-# shift offsets
-# the divided muxes take scan_clk through delay cells from the core root, but the tree stage hung those cells on a
-# buffer of the core tree, behind its trims and trunk, so the divided trees ran 250 ps late in shift (run r04)
-set core_root [[[$block findInst u_clocks.u_core_mux.u_mux] findITerm Y] getNet]
-foreach name {div2 div4} {
-    set input [[$block findInst u_clocks.u_${name}_delay.u_delay] findITerm A]
-    set old [$input getNet]
-    $input connect $core_root
-
-    # the tree buffers that fed only the delay cells go, or the router stops on their unloaded outputs
-    while {[llength [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
-        set driver [driver_of $old]
-        if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} break
-        set buffer [$driver getInst]
-        set above [[$buffer findITerm A] getNet]
-        puts "eco: [$buffer getName] removed"
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $old
-        set old $above
+# latency plan on the routed layout
+# the trims that flow/eco_plan.tcl measured, func at SS for the core and divided trees and shift at FF for the link
+# and hclk trees, each in a session of its own
+source [file dirname [info script]]/trims.tcl
+foreach mode {func shift} {
+    set handle [open $build/eco_plan_$mode.txt]
+    foreach {tree count} [read $handle] {
+        dict for {root_name name} $roots {
+            if {$name eq $tree} {
+                adjust_trims $tree [$block findInst $root_name] $count
+            }
+        }
     }
+    close $handle
+}
+foreach net $::trim_nets {
+    dict set edited [$net getName] $net
 }
 
-# hclk and link trees trimmed up to the core trees, which scan_clk drives with them in shift, so that the
-# hclk registers that write the map ram and the stream outputs keep the core's arrival (run r04)
-foreach name {hclk link} {
-    set mux [$block findInst u_clocks.u_${name}_mux.u_mux]
-    set root [[$mux findITerm Y] getNet]
-    lassign [$mux getLocation] x y
-    for {set index 0} {$index < 8} {incr index} {
-        set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? [pin_of $iterm] : [continue]}}]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$root getName]] -load_pins $loads \
-            -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] -buffer_name clock_trim_$name
-    }
-}
+# a margin of 15 ps: run r04e's round repaired to 5 ps with no wire parasitics in the timer (see extract_layout) and
+# sign-off then read -3.2 ps
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-
+# the nets whose pins changed lose their wires, so that the shift session's extraction leaves them out
 set touched $edited
-set added 0
-set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        incr added
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        incr resized
-    } else {
-        continue
-    }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
             dict set touched [$net getName] $net
         }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
 detailed_placement
@@ -188,24 +137,5 @@ foreach inst [$block getInsts] {
 }
 check_placement
 global_connect
-
-write_db $build/eco_placed.odb
-
-# the whole layout is routed again from a fresh global route: an incremental round on the touched nets
-# alone stopped global routing with GRT-0116, and its detailed routing stood at 3.2 million markers
-# after half an hour (run r04e)
-puts "eco: $added cells added, $resized resized, [dict size $touched] nets touched"
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 50 -congestion_report_file $build/eco_congestion.rpt
-
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-report_design_area
-write_db $build/eco.odb
+puts "eco: [dict size $touched] nets touched in func"
+write_db $build/eco_func.odb

@@ -41,8 +41,7 @@ exec klayout -zz -rd design_name=sbc -rd in_def=$build/final.def \
     -rm $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
 # timing and drop on the extracted layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_layout
 report_clock_slack
 report_worst_slack -min
 report_tree_latency ss

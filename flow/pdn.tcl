@@ -18,6 +18,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # m7 straps between the reserved stripes, m8 and m9 mesh
 # the offset centres each m7 strap in the free two thirds of a 96-track period
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.6 -pitch 12.288 -offset 3.968
+# the first free stripe at the west edge holds only a vss strap, so the west rams and rows drew vdd over m6 from
+# the strap 8 um east and dropped 3.6% (sign-off run of r04); with one more vdd strap there, the sign-off command's
+# drop script, rerun on that final layout with its grid rebuilt so, read 12.5 mV (1.98%)
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 12.288 -offset 2.5 -number_of_straps 1 -nets VDD
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 

@@ -6,6 +6,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# a buffer at each port: 69 ports met logic directly in the sign-off run of r04e; test_mode, which is under case
+# analysis here, is buffered by the tree stage
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # the half-density bands in front of the ram pins have done their work once the cells are spread;

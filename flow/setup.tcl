@@ -72,3 +72,28 @@ proc report_tree_latency {corner} {
             [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
     }
 }
+
+# extraction of the routed layout as sign-off makes it: the technology LEF gives the cuts no resistance, and
+# sign-off gives them the platform's setRC.tcl values (ohms a cut) for its extraction, as here; the database keeps
+# its own values, which are put back once the parasitics are read. The timer takes the parasitics only through a
+# SPEF: extract_parasitics alone left every wire without resistance and capacitance in the timer, where the scan
+# clock's wire to the hclk mux read 13 ps against sign-off's 84 ps at FF (run r04e), and the flow's figures called
+# extracted before run r05 were read so.
+proc extract_layout {} {
+    set tech [ord::get_db_tech]
+    set saved {}
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        set cut [$tech findLayer $layer]
+        lappend saved $cut [$cut getResistance]
+        $cut setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    foreach {cut ohms} $saved {
+        $cut setResistance $ohms
+    }
+    set spef [file join $::env(TMPDIR) sbc_extract_[pid].spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+}

@@ -27,8 +27,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_layout
 } else {
     estimate_parasitics -placement
 }
