@@ -107,10 +107,13 @@ foreach mode {func shift} {
 foreach net $::trim_nets {
     dict set edited [$net getName] $net
 }
+report_clock_slack
+report_worst_slack -min
 
-# a margin of 15 ps: run r04e's round repaired to 5 ps with no wire parasitics in the timer (see extract_layout) and
-# sign-off then read -3.2 ps
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+# a margin of 10 ps for the new route, which changes every wire: this session's parasitics are sign-off's (hold
+# -3.22 ps here on r04e's layout, -3.219 ps in sign-off), but the ECO routes the block again; with 15 ps, 5,062
+# endpoints on r04e's layout were short of it
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
 # the nets whose pins changed lose their wires, so that the shift session's extraction leaves them out
 set touched $edited

@@ -1,7 +1,7 @@
 # the trims plan for the ECO, measured on the routed layout in a session of its own for each mode
 # PLAN_MODE=func, at SS: the trees of core_clk and the divided clocks. The tree stage balanced them on estimated
-# wires; here they are measured on the layout, and trims come off or go on where a tree stands a trim or more from
-# the others.
+# wires to the latest tree's mean, which put core_clk at 357.1 ps mean and 400.4 ps at its latest register in run
+# r04e, against the specification's 350 ps; the div2 tree, which has no trim, bounds them from below.
 # PLAN_MODE=shift, at FF: in shift, scan_clk drives every tree through the test muxes, and its wire to each mux
 # differs. In run r04e the hclk registers that write the map ram were clocked 134 ps before the ram at FF, and the
 # stream outputs led the scan_clk registers' mean arrival that their budgets count from. The link and hclk trees,
@@ -28,19 +28,32 @@ puts [format "eco_plan $mode: trees %s ps (mean / latest / registers), trim %.1f
 
 set plan {}
 if {$mode eq "func"} {
-    # core_clk paths into the divided domains are timed with the full latency difference between the trees, so the
-    # trees stay together: the target is the lowest mean that every tree can reach by losing the trims it has
-    set target 0.0
-    set bound ""
-    foreach tree {core window transform div2 div4} {
-        if {![dict exists $means $tree]} continue
-        set reach [expr {[lindex [dict get $means $tree] 1] - [llength [trims_of [$block findInst [root_of_tree $roots $tree]]]] * $step}]
-        if {$reach > $target} {
-            set target $reach
-            set bound $tree
+    # one target for every tree: the largest tree's mean, or less, so that the latest core_clk register stays 10 ps
+    # inside the ceiling of 350 ps; but no lower than 70 ps under the lowest mean that the divided trees can reach,
+    # so that core_clk and the divided clocks stay within 80 ps of each other at the crossing registers. A tree can
+    # lose only the trims it has. core_clk's paths into the divided domains see the difference, and the ECO's hold
+    # repairs take it up (in shift too).
+    set spread 0.0
+    set largest ""
+    dict for {tree entry} $means {
+        lassign $entry count mean latest
+        if {$tree in {core window transform}} {
+            set spread [expr {max($spread, $latest - $mean)}]
+        }
+        if {$tree ni {link hclk} && ($largest eq "" || $count > [lindex [dict get $means $largest] 0])} {
+            set largest $tree
         }
     }
-    puts [format "eco_plan func: target %.1f ps (the %s tree's mean less its trims)" $target $bound]
+    set divided 0.0
+    foreach tree {div2 div4} {
+        if {[dict exists $means $tree]} {
+            set reach [expr {[lindex [dict get $means $tree] 1] - [llength [trims_of [$block findInst [root_of_tree $roots $tree]]]] * $step}]
+            set divided [expr {max($divided, $reach)}]
+        }
+    }
+    set target [expr {max(min([lindex [dict get $means $largest] 1], 350.0 - 10.0 - $spread), $divided - 70.0)}]
+    puts [format "eco_plan func: target %.1f ps (%s tree's mean %.1f; ceiling less 10 ps and the core trees' spread of %.1f ps: %.1f; divided trees' reach less 70 ps: %.1f)" \
+        $target $largest [lindex [dict get $means $largest] 1] $spread [expr {340.0 - $spread}] [expr {$divided - 70.0}]]
     foreach tree {core window transform div2 div4} {
         if {[dict exists $means $tree]} {
             lappend plan $tree [expr {int(($target - [lindex [dict get $means $tree] 1]) / $step)}]
@@ -50,22 +63,38 @@ if {$mode eq "func"} {
     # the target is the core and divided trees' mean: the trees behind the bank gates are left out, since the clock
     # gates' Liberty passes no rising edge with the scan enable held at 1 (sign-off mends that in a copy of its own),
     # and the func plan keeps them with the core tree
+    # the func plan, measured first, moves those trees by its trims
+    set handle [open $build/eco_plan_func.txt]
+    set func_plan [read $handle]
+    close $handle
     set registers 0
     set sum 0
     dict for {tree entry} $means {
         if {$tree ni {core div2 div4}} continue
         lassign $entry count mean
+        if {[dict exists $func_plan $tree]} {
+            set moved [expr {max([dict get $func_plan $tree], -[llength [trims_of [$block findInst [root_of_tree $roots $tree]]]])}]
+            set mean [expr {$mean + $moved * $step}]
+        }
         incr registers $count
         set sum [expr {$sum + $count * $mean}]
     }
     set target [expr {$sum / $registers}]
-    puts [format "eco_plan shift: target %.1f ps (mean of the core and divided trees' registers)" $target]
+    puts [format "eco_plan shift: target %.1f ps (mean of the core and divided trees' registers, after the func plan)" $target]
     foreach tree {link hclk} {
         lappend plan $tree [expr {int(($target - [lindex [dict get $means $tree] 1]) / $step)}]
     }
 }
 foreach {tree count} $plan {
     puts "eco_plan $mode: $tree [expr {$count < 0 ? "loses [expr {-$count}]" : "gains $count"}] trims"
+}
+if {$mode eq "func"} {
+    # setup at SS with the plan made here, for the record: the ECO's own session loads FF alone (the changed nets
+    # keep their old parasitics here)
+    foreach {tree count} $plan {
+        adjust_trims $tree [$block findInst [root_of_tree $roots $tree]] $count
+    }
+    report_clock_slack
 }
 set handle [open $build/eco_plan_$mode.txt w]
 puts $handle $plan

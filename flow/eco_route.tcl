@@ -24,7 +24,8 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+# the same margin as func, for the new route
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 report_worst_slack -min
 report_tns -min
 

@@ -46,9 +46,31 @@ Results
 
 A first tree trial of the same changes without the port buffers, the test-mode repeaters and the leaf splits (``build/r05a``, from r04's stitched placement) reached +1.3 ps of setup and +27.7 ps of hold at SS after global route and repair, with no overflow and 22,434 um\ :sup:`2`, against +0.6 ps in r04.
 
-The ECO's scripts were run on r04e's routed layout (``build/r04e_test``) up to the new route, to try them: the func plan at SS asked for one trim more on the core tree, the shift plan at FF for nine on link and four on hclk, and shift hold repair at FF found 430 endpoints down to −62.2 ps and left them at +15 ps with 1,225 buffers, in a round whose func plan had still pulled the core trees down by three trims (see ``r04e-eco-signoff.rst``). No detailed route was made of it.
+The ECO's scripts were run on r04e's routed layout (``build/r04e_test``) up to the new route, to try them, in three rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Plans
+     - Func hold at FF
+     - Shift hold at FF
+   * - 1: func trims to the largest tree, 15 ps margin
+     - none in func; link +8, hclk +4
+     - −3.22 ps before repair (sign-off: −3.219 ps); 5,062 endpoints short of the margin, 5,093 buffers
+     - −78.5 ps, 507 endpoints, 1,209 buffers, then +15 ps
+   * - 2: the same with the func target lowered for the insertion ceiling
+     - target 287.6 ps at SS (the divided trees' reach less 70 ps bound it; the ceiling alone asked 285.8): core −2, window −3, transform −3, div4 −2 trims (div2 has none); link +7, hclk +3
+     - −29.45 ps after the trims; 579 endpoints short of a 10 ps margin, 899 buffers
+     - not run
+   * - setup at SS with round 2's trims
+     - +9.2 ps worst, core_clk (``transform_step[1]`` into a transform lane), every clock positive; the changed nets kept their old parasitics
+     -
+     -
+
+No detailed route was made of any round. The margin is now 10 ps; with round 2's target the core trees' latest register would stand near 340 ps at SS and the core-to-div2 crossing skew near 70 ps, within the specification's 80 but above the plan's 40.
 
 Open
 ----
 
-The core_clk insertion ceiling of 350 ps cannot be met by trims: the div2 tree has none, reaches its registers at 357.6 ps at SS on r04e's layout, and core_clk's paths into the divided domains are timed with the full latency difference. The divided trees themselves must get faster (a shorter trunk from the clock cluster, a shallower tree); that is not yet tried.
+The core_clk insertion ceiling of 350 ps bounds the trees from below: the div2 tree has no trim and reaches its registers at 357.6 ps at SS on r04e's layout. The ECO's func plan now lowers the core trees until the latest core register stands 10 ps inside the ceiling, as long as core_clk and the divided clocks stay within 70 ps at the crossing registers, and leaves the hold that this costs in both modes to its repairs. That keeps the specification's 80 ps between them, not the plan's 40. On r05's tree (placement estimates at SS) the div2 path to a register is: core_clk pin and core mux 45 ps (the mux drives the whole root, 75 ps of slew), the divider scan flop 65 ps, an inverter and the div2 mux 45 ps, a trunk of three BUFx12f buffers over 250 um from the clock cluster at the west edge to the tree's top at (197, 74) um, 110 ps, then four levels and the leaf, 120 ps: 409 ps at that register. A tree-stage trial with a BUFx16f after the core mux and a trunk of BUFx16f every 150 um (``build/r05t``, not kept) moved the div2 tree's mean by 3 ps only (377 to 374 ps, estimated). A faster divider flop outside the chains is not tried.
