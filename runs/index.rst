@@ -97,6 +97,46 @@ Layout runs in order. Times are at SS after the stage named, with 5% OCV, 10% on
      - 0 (router), pass (DRC deck)
      - 22,426 at 53%
      - ``r04-full-pass.rst``
+   * - r04e
+     - same
+     - ECO on the routed layout, routed again, finish; sign-off timing, clock, electrical and drop checks
+     - +15.6 (sign-off)
+     - 0
+     - −3.2 (sign-off, 2 endpoints)
+     - 0
+     - 0 (router)
+     - 22,452 at 53%
+     - ``r04e-eco-signoff.rst``
+   * - r05
+     - same
+     - placement
+     - +46.3
+     - 0
+     - —
+     - —
+     - —
+     - 22,007 at 52%
+     - ``r05-flow-fixes.rst``
+   * - r05
+     - same
+     - clock tree and hold repair
+     - −186.7 (the scan path that only the flow times)
+     - −186.7
+     - +9.50 (2,277 hold buffers)
+     - —
+     - —
+     - 22,336
+     - ``r05-flow-fixes.rst``
+   * - r05
+     - same
+     - global route and repair
+     - +2.3
+     - 0
+     - +27.6 at SS
+     - 0
+     - —
+     - 22,353
+     - ``r05-flow-fixes.rst``
 
 Function runs of the sign-off command:
 
@@ -131,3 +171,11 @@ Function runs of the sign-off command:
      - every check, on the final layout of run r04
      - fail: 24 pass, slack, clocks, electrical, ir and record fail
      - ``r04-full-pass.rst``
+   * - eco (r04e)
+     - slack, clocks, electrical, ir, on the final layout of run r04e
+     - fail: all four open
+     - ``r04e-eco-signoff.rst``
+   * - sbc (r04e, clean checkout)
+     - every check, from ``make signoff`` in a clone of commit f52322b
+     - fail: 23 pass; slack, clocks, electrical and ir open; record failed on the stale pending row ``sbc:record``
+     - ``r04e-eco-signoff.rst``
