@@ -61,6 +61,8 @@ Results
 
 The tree and hold stages judged the clocks with placement estimates, with clock wires set to M5's resistance. Extraction of the routed layout gave much faster clock wires, and the trees moved apart.
 
+Correction (run r04e, ``r04e-eco-signoff.rst``): the figures below marked extracted, and every other figure of this record read after ``extract_parasitics`` in the flow's own sessions, had no wire parasitics in the timer, which takes them only through a SPEF. Read so, the clocks were faster than they are; sign-off's own figures in this record are not affected.
+
 .. list-table:: ``scripts/check_clocks.tcl``, SS, ps (mean / max / skew)
    :header-rows: 1
 
