@@ -35,7 +35,7 @@ $(BUILD_DIR)/pdn.inputs: flow/pdn.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD_DIR)/place.inputs: flow/place.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/scan.inputs: flow/scan.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/cts.inputs: flow/cts.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
-$(BUILD_DIR)/hold.inputs: flow/hold.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
+$(BUILD_DIR)/hold.inputs: flow/hold.tcl flow/shift_hold.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/route.inputs: flow/route.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/eco.inputs: flow/eco.tcl flow/eco_plan.tcl flow/eco_route.tcl flow/trims.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/final.inputs: flow/finish.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
@@ -82,6 +82,8 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs $(BUILD_DIR)/scan.odb
 $(BUILD_DIR)/hold.odb: $(BUILD_DIR)/hold.inputs $(BUILD_DIR)/cts.odb
 	$(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/hold.log > /dev/null
 	@grep -E "^(latency|worst|tns|Design area)" $(LOGS)/hold.log || true
+	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/shift_hold.log > /dev/null
+	@grep -E "^(clock|worst|tns|Design area)" $(LOGS)/shift_hold.log || true
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs $(BUILD_DIR)/hold.odb
 	FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
@@ -110,7 +112,9 @@ ci-place: $(BUILD_DIR)/scan.odb
 	CHECK_ODB=$(BUILD_DIR)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # the README's test command, run by CI
-ci: ci-model ci-sims ci-function ci-place ci-early
+# the function checks and the layout part are independent and run side by side; placement bounds the time
+ci:
+	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-model ci-sims ci-function ci-place ci-early
 
 ci-model:
 	python3 model/check_model.py --quick

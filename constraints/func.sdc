@@ -157,3 +157,8 @@ set_false_path -hold -from [get_clocks link_clk] -to $div4_gray_first
 set_max_delay 4000 -ignore_clock_latency -from [get_clocks link_clk] -to $div4_flush_first
 # asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks link_clk] -to $div4_flush_first
+
+# scan links between clock families
+# scan_en is held at 0 in func, so no scan flip-flop selects its scan input, and the links of a chain that pass from
+# one clock family to the next through these lockup latches carry no func data
+set_false_path -through [get_pins -quiet scan_lockup_family_*/Q]

@@ -70,6 +70,12 @@ foreach inst $cluster {
     }
 }
 
+# the divider flops start the divided trees, whose insertion delay bounds core_clk's from below through the
+# crossing limit, so they take the strongest scan flop
+foreach path [list $div2_path $div4_path] {
+    [lindex $path 0] swapMaster [$db findMaster SDFHx4_ASAP7_75t_SL]
+}
+
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set x [expr {max([$pin_box xMin], [$core xMin]) + 1000}]
@@ -400,8 +406,11 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_tree_latency ss
 
-# latency plan: every tree meets the latest one at its registers, within half a buffer
-# buffers go in front of a tree's root buffer, in the cluster, so they delay that tree alone
+# latency plan
+# the div2 tree, behind its divider, is the latest and has no trim. core_clk's trees and div4 go to 60 ps under its
+# mean, inside the crossing limit of 80 ps with room for the ECO's trims either way, and as far under the ceiling
+# of 350 ps as that allows. link and hclk, asynchronous in func, go to the mean of the others, since in shift
+# scan_clk drives them all. Trims go in front of a tree's root buffer, in the cluster, so they delay that tree alone.
 proc tree_means {trees} {
     set tree_of {}
     dict for {name head} $trees {
@@ -420,18 +429,30 @@ proc tree_means {trees} {
             dict lappend sums [dict get $tree_of [$inst getName]] [dict get $corners ss]
         }
     }
-    return [dict map {name values} $sums {expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}}]
+    return [dict map {name values} $sums {list [llength $values] [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]}]
 }
 
 set trims 0
 set step 26.0
-set means [tree_means $trees]
-set target [tcl::mathfunc::max {*}[dict values $means]]
 for {set round 0} {$round < 3} {incr round} {
-    puts "latency plan round $round: [dict map {name mean} $means {format %.0f $mean}] ps, target [format %.0f $target] ps"
+    set means [tree_means $trees]
+    set target [expr {[lindex [dict get $means div2] 1] - 60.0}]
+    set registers 0
+    set sum 0.0
+    dict for {name entry} $means {
+        lassign $entry count mean
+        if {$name in {link hclk}} continue
+        set planned [expr {$name eq "div2" ? $mean : $mean + $step * round(max(0.0, $target - $mean) / $step)}]
+        incr registers $count
+        set sum [expr {$sum + $count * $planned}]
+    }
+    set shift_target [expr {$sum / $registers}]
+    puts "latency plan round $round: [dict map {name entry} $means {format %.0f [lindex $entry 1]}] ps, target [format %.0f $target] ps, link and hclk [format %.0f $shift_target] ps"
     set trimmed 0
     dict for {name head} $trees {
-        set count [expr {int(round(($target - [dict get $means $name]) / $step))}]
+        if {$name eq "div2"} continue
+        set goal [expr {$name in {link hclk} ? $shift_target : $target}]
+        set count [expr {int(round(($goal - [lindex [dict get $means $name] 1]) / $step))}]
         for {set index 0} {$index < $count} {incr index} {
             set inst [$head getInst]
             lassign [$inst getLocation] x y
@@ -446,7 +467,6 @@ for {set round 0} {$round < 3} {incr round} {
     if {!$trimmed} break
     detailed_placement
     estimate_parasitics -placement
-    set means [tree_means $trees]
 }
 report_tree_latency ss
 write_db $build/cts_tree.odb

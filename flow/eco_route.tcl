@@ -11,6 +11,8 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set block [ord::get_db_block]
+# the bank gates' test enable is held at 0, as in flow/shift_hold.tcl
+set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *u_clocks.u_*_gate.*] -filter "name == SE"]
 
 # the nets that flow/eco.tcl changed have no wires, and no parasitics here
 extract_layout

@@ -21,4 +21,4 @@ report_worst_slack -min
 report_tns -min
 report_design_area
 
-write_db $build/hold.odb
+write_db $build/hold_func.odb

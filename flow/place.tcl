@@ -1,6 +1,9 @@
 source [file dirname [info script]]/setup.tcl
 
 load_stage pdn
+# the scan enable comes off its case here alone, so that repair_design buffers its fanout to every scan
+# flip-flop like that of any other input
+unset_case_analysis [get_ports {scan_en scan_in*}]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -4,7 +4,7 @@ source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_stage hold
 set_propagated_clock [all_clocks]
-# scan paths stay free for hold repair, but their setup belongs to shift at 10 ns and is not repaired here
+# scan paths' setup belongs to shift at 10 ns and is not repaired here
 set_false_path -setup -to [get_pins -quiet {*/SI scan_lockup_*/D}]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 

@@ -35,10 +35,7 @@ foreach corner $corners {
 
 proc load_stage {stage} {
     read_db $::build/$stage.odb
-    read_sdc $::env(SDC_FILE)
-    # the flow leaves the scan enable and scan inputs free, so that hold repair sees the scan paths
-    # between registers, which shift times with the same trees; sign-off's modes hold them by case analysis
-    unset_case_analysis [get_ports {scan_en scan_in*}]
+    read_sdc [expr {[info exists ::mode_sdc] ? $::mode_sdc : $::env(SDC_FILE)}]
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
 }

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+# twice the planned size of 140,000 cells, corrected from the first synthesis (about 50,000 estimated)
+cells = 280000
 
 [limits]
 ir_drop_pct = 3.0
@@ -88,3 +89,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_bank_msps"
 min = 499.0
+
+# outline at RTL freeze: a 1.6:1 die from 52% starting utilization of the frozen netlist with its scan
+# flip-flops (18,976 um2 of cells and 2,923 um2 of macros), core rows on a 2.16 um grid, 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 44300.0
