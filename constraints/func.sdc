@@ -160,5 +160,5 @@ set_false_path -hold -from [get_clocks link_clk] -to $div4_flush_first
 
 # scan links between clock families
 # scan_en is held at 0 in func, so no scan flip-flop selects its scan input, and the links of a chain that pass from
-# one clock family to the next through these lockup latches carry no func data
-set_false_path -through [get_pins -quiet scan_lockup_family_*/Q]
+# one clock family to the next from these lockup latches carry no func data
+set_false_path -from [get_cells -quiet scan_lockup_family_*]

@@ -372,7 +372,29 @@ In ``func`` the test muxes pass the functional clocks. In ``shift``, with ``test
 Latency plan
 ^^^^^^^^^^^^
 
-Latency is planned, not left to the tree builder. The registers at every core-to-divided crossing get one latency target on both sides, about 330 ps at SS, at most 40 ps apart at SS and FF. The specification's ceilings are 350 ps on core_clk and 420 ps on the divided clocks, 80 ps of skew in each domain, and 80 ps between core_clk and each divided clock at the crossing registers, at SS and FF. The divided trees have far fewer sinks and are built shallower to absorb the divider's delay, and the earlier root is then trimmed with buffers after the tree is built. Every cell on the clock path, from the test muxes and dividers to the tree buffers, is SLVT.
+Latency is planned, not left to the tree builder. The ceilings are 350 ps on core_clk and 420 ps on the divided clocks at their latest register at SS, 80 ps of skew in each domain, and 80 ps between core_clk and each divided clock at the crossing registers, at SS and FF. Every cell on the clock path, from the test muxes and dividers to the tree buffers, is SLVT.
+
+The div2 tree is the latest and bounds the plan. Its path from the core root passes the core test mux, the divider flip-flop (SDFHx4, the strongest scan flip-flop), an inverter, the div2 test mux, a trunk from the clock cells at the west edge to the top of its tree, and the tree. It has no trim. With *D* the mean insertion delay of its registers, *s* the largest spread of a core_clk tree from its mean to its latest register, and a trim of one BUFx4 (about 26 ps at SS), every core_clk tree (the ungated tree and the window and transform trees behind their bank gates) and the div4 tree are trimmed to one target *T*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Bound
+     - Reason
+   * - *T* ≥ *D* − 70 ps
+     - crossing skew
+     - 10 ps inside the 80 ps limit between core_clk and div2
+   * - *T* + *s* ≤ 340 ps
+     - core_clk ceiling
+     - 10 ps inside the 350 ps ceiling
+   * - *T* ≤ mean of the largest core_clk tree
+     - trims add delay only
+     - a tree cannot lose trims that it does not have
+
+The tree stage aims at *T* = *D* − 60 ps on estimated wires, and the ECO plans *T* again on the extracted layout as the largest of *D* − 70 ps and the smaller of the other two bounds. The window is therefore *D* − 70 ≤ *T* ≤ 340 − *s*, which is open while *D* + *s* ≤ 410 ps. Where the trims leave less than 10 ps to a limit, the tree structure is changed instead.
+
+link_clk and hclk are asynchronous in ``func``, but in ``shift`` ``scan_clk`` drives every tree through the test muxes, and their registers meet core and divided registers (the map SRAM's write port, and the stream outputs against the scan budgets). Their trees are trimmed to the mean of the core_clk, div2 and div4 registers, so that ``shift`` keeps the offsets that ``func`` has. Hold repair in ``shift`` takes only what is left.
 
 Crossings
 ^^^^^^^^^
@@ -443,7 +465,7 @@ Signal routing uses M1 to M7. A third of the M7 tracks, evenly spread across the
 Scan
 ----
 
-Full scan, eight chains, stitched by location after global placement. A chain changes clock tree only through a lockup latch, and no chain ends on a synchronizer's first stage. Shift runs at 100 MHz on ``scan_clk`` with ``test_mode`` and ``scan_en`` held by case analysis.
+Full scan, eight chains of 2,032 flip-flops (16,254 in all), stitched by location after global placement, family by family (link_clk, hclk, then the core_clk, div2 and div4 trees, the dividers last). A chain changes clock tree only through a lockup latch, and no chain ends on a synchronizer's first stage. The latches where a chain passes from one clock family to another are excepted in ``func``, where ``scan_en`` is held at 0 and no scan input is selected. Shift runs at 100 MHz on ``scan_clk`` with ``test_mode`` and ``scan_en`` held by case analysis.
 
 Unit boundaries
 ---------------

@@ -58,7 +58,8 @@ foreach pattern {*u_clocks.u_core_mux.u_select_inverter *u_clocks.u_div2_mux.u_s
         lappend cluster [sta::sta_to_db_inst $cell]
     }
 }
-set cluster [lsort -unique $cluster]
+# by name: the handles sort by heap address, which changes from run to run, and so did the cluster's placement
+set cluster [lmap name [lsort -unique [lmap inst $cluster {$inst getName}]] {$block findInst $name}]
 
 # the clock path in slvt: every cell from the pin to the tree tops is on the insertion delay that
 # the latency plan caps, and the delay cells stay matched to the divider flops they stand for in shift

@@ -115,6 +115,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend links $moved
     }
 
+    # nor feed a lockup latch from one, since the first stage must feed its second stage alone
+    for {set index 0} {$index < [llength $links] - 1} {incr index} {
+        lassign [lindex $links $index] tree flop
+        if {$tree eq [lindex $links $index+1 0] || ![string match *first_stage* [$flop getName]]} continue
+        for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+            if {[lindex $links $other 0] eq $tree && ![string match *first_stage* [[lindex $links $other 1] getName]]} break
+        }
+        if {$other < 0} {
+            error "no register of tree $tree to stand before the lockup latch in chain $chain"
+        }
+        set moved [lindex $links $other]
+        lset links $other [lindex $links $index]
+        lset links $index $moved
+    }
+
     set previous [port_net "scan_in\[$chain\]"]
     set previous_tree ""
     set lockups 0
@@ -171,6 +186,8 @@ check_placement
 
 global_connect
 
+# the sdc again, for its exceptions on the lockup latches made here
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_slack
 
