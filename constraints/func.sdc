@@ -160,5 +160,8 @@ set_false_path -hold -from [get_clocks link_clk] -to $div4_flush_first
 
 # scan links between clock families
 # scan_en is held at 0 in func, so no scan flip-flop selects its scan input, and the links of a chain that pass from
-# one clock family to the next from these lockup latches carry no func data
-set_false_path -from [get_cells -quiet scan_lockup_family_*]
+# one clock family to the next from these lockup latches carry no func data; bounded to the fastest capturing
+# period, as every crossing is
+set_max_delay 2000 -ignore_clock_latency -from [get_cells -quiet scan_lockup_family_*]
+# asynchronous clocks, no hold relation
+set_false_path -hold -from [get_cells -quiet scan_lockup_family_*]

@@ -465,7 +465,7 @@ Signal routing uses M1 to M7. A third of the M7 tracks, evenly spread across the
 Scan
 ----
 
-Full scan, eight chains of 2,032 flip-flops (16,254 in all), stitched by location after global placement, family by family (link_clk, hclk, then the core_clk, div2 and div4 trees, the dividers last). A chain changes clock tree only through a lockup latch, and no chain ends on a synchronizer's first stage. The latches where a chain passes from one clock family to another are excepted in ``func``, where ``scan_en`` is held at 0 and no scan input is selected. Shift runs at 100 MHz on ``scan_clk`` with ``test_mode`` and ``scan_en`` held by case analysis.
+Full scan, eight chains of 2,031 or 2,032 flip-flops (16,255 in all), stitched by location after global placement, family by family (link_clk, hclk, then the core_clk, div2 and div4 trees, the dividers last). A chain changes clock tree only through a lockup latch, and no chain ends on a synchronizer's first stage. The latches where a chain passes from one clock family to another are excepted in ``func``, where ``scan_en`` is held at 0 and no scan input is selected. Shift runs at 100 MHz on ``scan_clk`` with ``test_mode`` and ``scan_en`` held by case analysis.
 
 Unit boundaries
 ---------------

@@ -54,9 +54,12 @@ if {$mode eq "func"} {
     set target [expr {max(min([lindex [dict get $means $largest] 1], 350.0 - 10.0 - $spread), $divided - 70.0)}]
     puts [format "eco_plan func: target %.1f ps (%s tree's mean %.1f; ceiling less 10 ps and the core trees' spread of %.1f ps: %.1f; divided trees' reach less 70 ps: %.1f)" \
         $target $largest [lindex [dict get $means $largest] 1] $spread [expr {340.0 - $spread}] [expr {$divided - 70.0}]]
+    # a tree under the target takes whole trims up to it, and one over it loses only those that keep it there: truncated
+    # both ways, r06's transform tree stayed 11.2 ps under a target set by the crossing bound, 81.2 ps from div2
     foreach tree {core window transform div2 div4} {
         if {[dict exists $means $tree]} {
-            lappend plan $tree [expr {int(($target - [lindex [dict get $means $tree] 1]) / $step)}]
+            set trims [expr {($target - [lindex [dict get $means $tree] 1]) / $step}]
+            lappend plan $tree [expr {$trims > 0 ? int(ceil($trims)) : int($trims)}]
         }
     }
 } else {
@@ -82,7 +85,7 @@ if {$mode eq "func"} {
     set target [expr {$sum / $registers}]
     puts [format "eco_plan shift: target %.1f ps (mean of the core and divided trees' registers, after the func plan)" $target]
     foreach tree {link hclk} {
-        lappend plan $tree [expr {int(($target - [lindex [dict get $means $tree] 1]) / $step)}]
+        lappend plan $tree [expr {int(round(($target - [lindex [dict get $means $tree] 1]) / $step))}]
     }
 }
 foreach {tree count} $plan {

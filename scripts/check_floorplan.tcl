@@ -344,7 +344,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set length 0
     set previous ""
     set last ""
-    set families {}
+    set family ""
+    set latch ""
     while {$net ne "NULL"} {
         set next [chain_next $net 0]
         if {$next eq ""} {
@@ -357,13 +358,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
             if {$previous ne "" && $tree ne $previous} {
                 lappend chain_faults "chain $chain changes tree without a lockup at [$next getName]"
             }
-            lappend families [family_of $tree]
+            # a chain passes between clock families only through the latches that the func sdc excepts
+            if {$family ne "" && [family_of $tree] ne $family && ![string match scan_lockup_family_* $latch]} {
+                lappend chain_faults "chain $chain passes from $family to [family_of $tree] without a family lockup at [$next getName]"
+            }
+            set family [family_of $tree]
+            set latch ""
             set previous $tree
             set last $next
             incr length
             set net [[$next findITerm QN] getNet]
         } elseif {[string match DLL* $master]} {
             set previous ""
+            set latch [$next getName]
             set net [[$next findITerm Q] getNet]
         } else {
             set out [[$next findITerm Y] getNet]
@@ -376,13 +383,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$last ne "" && [string match *first_stage* [$last getName]]} {
         lappend chain_faults "chain $chain ends on synchronizer stage [$last getName]"
     }
-    if {[llength [lsort -unique $families]] > 1} {
-        lappend chain_faults "chain $chain mixes clock families [lsort -unique $families]"
-    }
     lappend lengths $length
     incr visited $length
 }
 figure "scan chains" "[llength $lengths] ([join $lengths /])" "8" [expr {[llength $lengths] == 8}]
+set balance [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+figure "chain length spread" $balance 1 [expr {$balance <= 1}]
 figure "scan flops on a chain" "$visited of [llength $scan_flops]" "all" [expr {$visited == [llength $scan_flops]}]
 set plain [lmap inst $cells {expr {[regexp {^DFF} [[$inst getMaster] getName]] ? $inst : [continue]}}]
 figure "flops without scan" [llength $plain] 0 [expr {[llength $plain] == 0}]
