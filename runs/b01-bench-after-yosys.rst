@@ -25,10 +25,10 @@ The three writes were decoded per entry with a constant index. The same runs the
    * - Run
      - bench
      - mutants
-   * - before (``build/signoff/lead-mutants``)
+   * - before (``build/signoff/function-mutants``)
      - 12 of 12 runs pass on the RTL
      - error: 12 of 12 runs fail on the Yosys reading
-   * - after (``build/signoff/lead-mutants2``)
+   * - after (``build/signoff/function-mutants2``)
      - 12 of 12 runs pass
      - pass, 4 survivors within the bars
 

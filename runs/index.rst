@@ -137,6 +137,46 @@ Layout runs in order. Times are at SS after the stage named, with 5% OCV, 10% on
      - —
      - 22,353
      - ``r05-flow-fixes.rst``
+   * - r06
+     - same
+     - scan stitching (eight chains of 2,031 or 2,032)
+     - −210.0 (a scan hop, repaired at route)
+     - −210.0
+     - —
+     - —
+     - —
+     - 22,007 at 52%
+     - ``r06-closure.rst``
+   * - r06
+     - same
+     - clock tree, hold repair in func and in shift
+     - −300.9 (the same hop)
+     - −300.9
+     - func +8.74 (2,388 buffers), shift +10.0 (2,206)
+     - —
+     - —
+     - 22,523
+     - ``r06-closure.rst``
+   * - r06
+     - same
+     - global route and repair, detailed route
+     - +0.6
+     - 0
+     - +27.6 at SS
+     - 0
+     - 0
+     - 22,536 at 53%
+     - ``r06-closure.rst``
+   * - r06
+     - same
+     - ECO (plans, func and shift hold repair), routed again, finish
+     - +30.1 (flow, two corners)
+     - 0
+     - +10.0 in func and in shift before the new route (flow)
+     - 0
+     - 0
+     - 22,583 at 53%
+     - ``r06-closure.rst``
 
 Function runs of the sign-off command:
 
@@ -147,15 +187,15 @@ Function runs of the sign-off command:
      - Checks
      - Result
      - Record
-   * - lead-bench
+   * - function-bench
      - lock, design, bench
      - pass, ``bank_msps`` 499.48
      -
-   * - lead-mutants
+   * - function-mutants
      - coverage, mutants
      - coverage pass; mutants error, the bench failed on Yosys's reading of the RTL
      - ``b01-bench-after-yosys.rst``
-   * - lead-mutants2
+   * - function-mutants2
      - bench, mutants
      - pass, ``bank_msps`` 499.94, 4 survivors
      - ``b01-bench-after-yosys.rst``

@@ -335,6 +335,25 @@ proc chain_next {net depth} {
     return ""
 }
 
+# a scan_out port on a net, through the buffers that hold repair puts in front of it
+proc reaches_port {net name depth} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $name] >= 0} {
+        return 1
+    }
+    if {$depth >= 16} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            if {[reaches_port [[$inst findITerm Y] getNet] $name [expr {$depth + 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set scan_flops [lmap inst $cells {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 set visited 0
 set chain_faults {}
@@ -374,7 +393,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
             set net [[$next findITerm Q] getNet]
         } else {
             set out [[$next findITerm Y] getNet]
-            if {[lsearch -exact [lmap b [$out getBTerms] {$b getName}] "scan_out\[$chain\]"] < 0} {
+            if {![reaches_port $out "scan_out\[$chain\]" 0]} {
                 lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
             }
             break
