@@ -156,8 +156,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     # scan_out is gated by scan_en, so it stays at its functional zero
+    # behind the port's own buffer from placement, where it has one
     set out_net [port_net "scan_out\[$chain\]"]
     set driver [driver_of $out_net]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set out_net [[[$driver getInst] findITerm A] getNet]
+        set driver [driver_of $out_net]
+    }
     if {$driver ne ""} {
         odb::dbInst_destroy [$driver getInst]
     }
@@ -180,6 +185,15 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
+
+# the scan ports and the enable's new loads, repaired here with their case taken off: later sessions hold them
+# constant, and repair skipped them (slew of 0.96 ns at a chain's first scan input and at the scan-out gates, and
+# 12 unbuffered ports, in the sign-off run of r06)
+unset_case_analysis [get_ports {scan_en scan_in*}]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+buffer_ports -inputs
+estimate_parasitics -placement
+repair_design
 
 detailed_placement
 check_placement
