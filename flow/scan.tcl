@@ -159,9 +159,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     # behind the port's own buffer from placement, where it has one
     set out_net [port_net "scan_out\[$chain\]"]
     set driver [driver_of $out_net]
+    # synthesis feeds every scan-out port buffer from one tie net, so each buffer gets a net of its own
     if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set out_net [[[$driver getInst] findITerm A] getNet]
-        set driver [driver_of $out_net]
+        set input [[$driver getInst] findITerm A]
+        $input disconnect
+        set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+        $input connect $out_net
+        set driver ""
     }
     if {$driver ne ""} {
         odb::dbInst_destroy [$driver getInst]
@@ -177,7 +181,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts [format "chain %d: %d flops, %d lockup latches, ends on %s" $chain [llength $links] $lockups [[lindex $links end 1] getName]]
 }
 
-# dangling tie cells that drove scan_out
+# buffers and tie cells that drove scan_out and drive nothing now
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+}
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]] getNet]
