@@ -1,7 +1,7 @@
 Closure run: balanced chains, per-mode repair, tree plan under the ceiling (r06)
 ================================================================================
 
-The RTL of commit dd3a2b4 through the flow of commit 9732902, in ``build/r06`` by ``make`` stage by stage (``make route``, then ``make finish``), from r05's floorplan, grid and placement databases, whose scripts are unchanged in effect: placement's script now frees ``scan_en`` itself instead of the shared stage loader, with the same commands in the same order. The tree, hold and ECO sessions ran at 4 threads, routing and the ECO's route at 12.
+The RTL of commit dd3a2b4 through the flow of commit 9732902, in ``build/r06`` (renamed ``build/sbc`` for the sign-off run) by ``make`` stage by stage (``make route``, then ``make finish``), from r05's floorplan, grid and placement databases, whose scripts are unchanged in effect: placement's script now frees ``scan_en`` itself instead of the shared stage loader, with the same commands in the same order. The tree, hold and ECO sessions ran at 4 threads, routing and the ECO's route at 12.
 
 Scan chains
 -----------
