@@ -35,9 +35,9 @@ $(BUILD_DIR)/pdn.inputs: flow/pdn.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD_DIR)/place.inputs: flow/place.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/scan.inputs: flow/scan.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/cts.inputs: flow/cts.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
-$(BUILD_DIR)/hold.inputs: flow/hold.tcl flow/shift_hold.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
+$(BUILD_DIR)/hold.inputs: flow/hold.tcl flow/shift_hold.tcl flow/sessions.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/route.inputs: flow/route.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
-$(BUILD_DIR)/eco.inputs: flow/eco.tcl flow/eco_plan.tcl flow/eco_route.tcl flow/trims.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
+$(BUILD_DIR)/eco.inputs: flow/eco.tcl flow/eco_plan.tcl flow/eco_route.tcl flow/trims.tcl flow/sessions.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/final.inputs: flow/finish.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 
 .PHONY: all synth floorplan pdn place scan cts hold route finish ci ci-model ci-sims ci-function ci-place ci-early picture signoff own-checks eco clean
@@ -130,10 +130,10 @@ ci-function:
 ci-early: $(BUILD_DIR)/scan.odb
 	signoff run signoff/sbc.toml --early $(BUILD_DIR)/scan.odb --out build/signoff/ci-early -j $(SIGNOFF_J)
 
-# placement picture for runs/ and the README
-picture: $(BUILD_DIR)/scan.odb
-	PICTURE_ODB=$(BUILD_DIR)/scan.odb PICTURE_BOXES=$(BUILD_DIR)/picture.txt $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
-	python3 scripts/layout_picture.py $(BUILD_DIR)/picture.txt $(BUILD_DIR)/place.png 800
+# the final layout's picture for runs/ and the README, without fillers and taps
+picture: $(BUILD_DIR)/final.odb
+	PICTURE_ODB=$(BUILD_DIR)/final.odb PICTURE_BOXES=$(BUILD_DIR)/picture.txt $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+	python3 scripts/layout_picture.py $(BUILD_DIR)/picture.txt $(BUILD_DIR)/final.png 800
 
 # the whole sign-off from a clean checkout, its figures written to runs/signoff.csv, then the project's own checks of
 # what the command does not measure;

@@ -408,7 +408,7 @@ estimate_parasitics -placement
 report_tree_latency ss
 
 # latency plan
-# the div2 tree, behind its divider, is the latest and has no trim. core_clk's trees and div4 go to 60 ps under its
+# the div2 tree, behind its divider, is the latest and has no trim. core_clk's trees and div4 go to 55 ps under its
 # mean, inside the crossing limit of 80 ps with room for the ECO's trims either way, and as far under the ceiling
 # of 350 ps as that allows. link and hclk, asynchronous in func, go to the mean of the others, since in shift
 # scan_clk drives them all. Trims go in front of a tree's root buffer, in the cluster, so they delay that tree alone.
@@ -437,7 +437,7 @@ set trims 0
 set step 26.0
 for {set round 0} {$round < 3} {incr round} {
     set means [tree_means $trees]
-    set target [expr {[lindex [dict get $means div2] 1] - 60.0}]
+    set target [expr {[lindex [dict get $means div2] 1] - 55.0}]
     set registers 0
     set sum 0.0
     dict for {name entry} $means {
@@ -466,6 +466,85 @@ for {set round 0} {$round < 3} {incr round} {
         dict set trees $name $head
     }
     if {!$trimmed} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+report_tree_latency ss
+
+# crossing registers
+# with the means 60 ps apart, core registers on the core tree's early leaves stood up to 89.7 ps from the div2
+# registers that they exchange data with (run r06's final layout at SS, against 80). A core register that stands more
+# than 5 ps further from its partners than the clocks' means do moves behind a buffer on its leaf, one buffer for
+# each leaf and round; the ECO's trims move whole trees, so the offsets kept here hold after it.
+proc register_latencies {} {
+    set found {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            dict set found [[[sta::sta_to_db_pin $pin] getInst] getName] [list $clock [expr {1e12 * [dict get $corners ss]}]]
+        }
+    }
+    return $found
+}
+
+proc crossing_needs {latency} {
+    set sums {}
+    dict for {name entry} $latency {
+        lassign $entry clock value
+        dict lappend sums $clock $value
+    }
+    set means [dict map {clock values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    set needs {}
+    foreach divided {div2_clk div4_clk} {
+        set offset [expr {[dict get $means $divided] - [dict get $means core_clk]}]
+        foreach {from to} [list core_clk $divided $divided core_clk] {
+            foreach end [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+                set path [$end path]
+                set data [sta::sta_to_db_pin [$path pin]]
+                if {[[$data getMTerm] getName] ne "D"} continue
+                set capture [$data getInst]
+                set launch [[sta::sta_to_db_pin [[$path start_path] pin]] getInst]
+                if {![dict exists $latency [$capture getName]] || ![dict exists $latency [$launch getName]]} continue
+                set core [expr {$from eq "core_clk" ? $launch : $capture}]
+                set other [expr {$from eq "core_clk" ? $capture : $launch}]
+                set excess [expr {[lindex [dict get $latency [$other getName]] 1] - [lindex [dict get $latency [$core getName]] 1] - $offset}]
+                set name [$core getName]
+                if {![dict exists $needs $name] || $excess > [lindex [dict get $needs $name] 0]} {
+                    dict set needs $name [list $excess [$core findITerm CLK]]
+                }
+            }
+        }
+    }
+    return $needs
+}
+
+set crossing_buffers 0
+for {set round 0} {$round < 2} {incr round} {
+    set needs [crossing_needs [register_latencies]]
+    set leaves {}
+    foreach name [lsort [dict keys $needs]] {
+        lassign [dict get $needs $name] excess clock_pin
+        if {$excess <= 5.0} continue
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            error "crossing register $name has no clock pin CLK on a net"
+        }
+        dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
+    }
+    puts "crossing registers round $round: [dict size $needs] core registers, [llength [concat {*}[dict values $leaves]]] more than 5 ps early on [dict size $leaves] leaves"
+    if {![dict size $leaves]} break
+    dict for {net pins} $leaves {
+        set sx 0
+        set sy 0
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] found x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets $net] \
+            -load_pins [lmap iterm $pins {get_pins [[$iterm getInst] getName]/CLK}] \
+            -location [list [expr {$sx / [llength $pins] / 1e3}] [expr {$sy / [llength $pins] / 1e3}]] \
+            -buffer_name clock_crossing_[incr crossing_buffers]
+    }
     detailed_placement
     estimate_parasitics -placement
 }

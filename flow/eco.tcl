@@ -2,17 +2,15 @@
 # and repair chased a thousand hold misses that one corner a session does not have
 set corners {ff}
 source [file dirname [info script]]/setup.tcl
-
-set ::clock_tree_built 1
-load_stage route
-set_propagated_clock [all_clocks]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
-set block [ord::get_db_block]
+source [file dirname [info script]]/sessions.tcl
 
 # extracted parasitics, as sign-off extracts them
 # the tree and hold stages judged the layout on placement estimates, which left the rams' inputs short of hold at
 # FF (run r04)
-extract_layout
+set ::clock_tree_built 1
+load_extracted route $::env(SDC_FILE)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set block [ord::get_db_block]
 report_clock_slack
 report_worst_slack -min
 report_tns -min
@@ -75,12 +73,14 @@ foreach net [$block getNets] {
 
 # wide leaves
 # a few leaf clusters spread over 50 to 70 um, and their far registers saw 185 ps of clock slew at TT against 60:
-# their buffers are upsized
+# their buffers are upsized, and so are those of full leaves over 30 um, since a leaf of 30 registers over 38 um
+# on a BUFx8 saw 63.4 ps (sign-off run of r06)
 foreach net [$block getNets] {
     set driver [driver_of $net]
     if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
     set box [$net getTermBBox]
-    if {[$box dx] + [$box dy] <= 50000} continue
+    set span [expr {[$box dx] + [$box dy]}]
+    if {$span <= 30000 || ($span <= 50000 && [llength [$net getITerms]] <= 25)} continue
     set buffer [$driver getInst]
     $buffer setPlacementStatus PLACED
     $buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
@@ -110,10 +110,10 @@ foreach net $::trim_nets {
 report_clock_slack
 report_worst_slack -min
 
-# a margin of 10 ps for the new route, which changes every wire: this session's parasitics are sign-off's (hold
-# -3.22 ps here on r04e's layout, -3.219 ps in sign-off), but the ECO routes the block again; with 15 ps, 5,062
-# endpoints on r04e's layout were short of it
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+# a margin of 15 ps for the new route, which changes every wire: this session's parasitics are sign-off's (hold
+# -3.22 ps here on r04e's layout, -3.219 ps in sign-off), but after the ECO's new route an endpoint repaired to 10 ps
+# here read -0.3 ps in sign-off (r06)
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 
 # the nets whose pins changed lose their wires, so that the shift session's extraction leaves them out
 set touched $edited

@@ -9,14 +9,11 @@
 set mode $::env(PLAN_MODE)
 set corners [expr {$mode eq "func" ? "ss" : "ff"}]
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/sessions.tcl
 
 set ::clock_tree_built 1
-read_db $build/route.odb
+load_extracted route [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC_FILE)}]
 set block [ord::get_db_block]
-read_sdc [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC_FILE)}]
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-extract_layout
 source [file dirname [info script]]/trims.tcl
 
 set means [tree_means $roots]
@@ -28,10 +25,11 @@ puts [format "eco_plan $mode: trees %s ps (mean / latest / registers), trim %.1f
 
 set plan {}
 if {$mode eq "func"} {
-    # one target for every tree: the largest tree's mean, or less, so that the latest core_clk register stays 10 ps
-    # inside the ceiling of 350 ps; but no lower than 70 ps under the lowest mean that the divided trees can reach,
-    # so that core_clk and the divided clocks stay within 80 ps of each other at the crossing registers. A tree can
-    # lose only the trims it has. core_clk's paths into the divided domains see the difference, and the ECO's hold
+    # one target for every tree: 50 ps under the latest mean that the divided trees can reach, so that core_clk and the
+    # divided clocks stay well inside 80 ps of each other at the crossing registers, or the largest tree's mean if that
+    # is later; but never so late that the latest core_clk register comes within 10 ps of the ceiling of 350 ps. With
+    # the target 70 ps under div2, r06's core registers on early leaves stood 89.7 ps from their div2 partners. A tree
+    # can lose only the trims it has. core_clk's paths into the divided domains see the difference, and the ECO's hold
     # repairs take it up (in shift too).
     set spread 0.0
     set largest ""
@@ -51,21 +49,23 @@ if {$mode eq "func"} {
             set divided [expr {max($divided, $reach)}]
         }
     }
-    set target [expr {max(min([lindex [dict get $means $largest] 1], 350.0 - 10.0 - $spread), $divided - 70.0)}]
-    puts [format "eco_plan func: target %.1f ps (%s tree's mean %.1f; ceiling less 10 ps and the core trees' spread of %.1f ps: %.1f; divided trees' reach less 70 ps: %.1f)" \
-        $target $largest [lindex [dict get $means $largest] 1] $spread [expr {340.0 - $spread}] [expr {$divided - 70.0}]]
-    # a tree under the target takes whole trims up to it, and one over it loses only those that keep it there: truncated
-    # both ways, r06's transform tree stayed 11.2 ps under a target set by the crossing bound, 81.2 ps from div2
+    set target [expr {min(max([lindex [dict get $means $largest] 1], $divided - 50.0), 350.0 - 10.0 - $spread)}]
+    puts [format "eco_plan func: target %.1f ps (%s tree's mean %.1f; divided trees' reach less 50 ps: %.1f; ceiling less 10 ps and the core trees' spread of %.1f ps: %.1f)" \
+        $target $largest [lindex [dict get $means $largest] 1] [expr {$divided - 50.0}] $spread [expr {340.0 - $spread}]]
+    # whole trims, to the nearest; a core_clk tree takes none that would bring its own latest register within 10 ps of
+    # the ceiling
     foreach tree {core window transform div2 div4} {
-        if {[dict exists $means $tree]} {
-            set trims [expr {($target - [lindex [dict get $means $tree] 1]) / $step}]
-            lappend plan $tree [expr {$trims > 0 ? int(ceil($trims)) : int($trims)}]
+        if {![dict exists $means $tree]} continue
+        lassign [dict get $means $tree] count mean latest
+        set trims [expr {int(round(($target - $mean) / $step))}]
+        while {$tree in {core window transform} && $trims > 0 && $latest + $trims * $step > 340.0} {
+            incr trims -1
         }
+        lappend plan $tree $trims
     }
 } else {
-    # the target is the core and divided trees' mean: the trees behind the bank gates are left out, since the clock
-    # gates' Liberty passes no rising edge with the scan enable held at 1 (sign-off mends that in a copy of its own),
-    # and the func plan keeps them with the core tree
+    # the target is the mean of every register outside link and hclk, as the port budgets count from it; the trees
+    # behind the bank gates count too, with their gates' test enable held at 0 in this session
     # the func plan, measured first, moves those trees by its trims
     set handle [open $build/eco_plan_func.txt]
     set func_plan [read $handle]
@@ -73,7 +73,7 @@ if {$mode eq "func"} {
     set registers 0
     set sum 0
     dict for {tree entry} $means {
-        if {$tree ni {core div2 div4}} continue
+        if {$tree in {link hclk}} continue
         lassign $entry count mean
         if {[dict exists $func_plan $tree]} {
             set moved [expr {max([dict get $func_plan $tree], -[llength [trims_of [$block findInst [root_of_tree $roots $tree]]]])}]
@@ -83,7 +83,7 @@ if {$mode eq "func"} {
         set sum [expr {$sum + $count * $mean}]
     }
     set target [expr {$sum / $registers}]
-    puts [format "eco_plan shift: target %.1f ps (mean of the core and divided trees' registers, after the func plan)" $target]
+    puts [format "eco_plan shift: target %.1f ps (mean of the registers outside link and hclk, after the func plan)" $target]
     foreach tree {link hclk} {
         lappend plan $tree [expr {int(round(($target - [lindex [dict get $means $tree] 1]) / $step))}]
     }

@@ -3,19 +3,13 @@
 # have a hold check: in run r04e, 131 of them missed at SS, by up to 126 ps. The fast corner alone, as in func.
 set corners {ff}
 source [file dirname [info script]]/setup.tcl
-
-set ::clock_tree_built 1
-read_db $build/eco_func.odb
-read_sdc $::env(SHIFT_SDC_FILE)
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
-set block [ord::get_db_block]
-# the bank gates' test enable is held at 0, as in flow/shift_hold.tcl
-set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *u_clocks.u_*_gate.*] -filter "name == SE"]
+source [file dirname [info script]]/sessions.tcl
 
 # the nets that flow/eco.tcl changed have no wires, and no parasitics here
-extract_layout
+set ::clock_tree_built 1
+load_extracted eco_func $::env(SHIFT_SDC_FILE)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set block [ord::get_db_block]
 report_worst_slack -min
 report_tns -min
 
@@ -27,7 +21,7 @@ foreach inst [$block getInsts] {
     }
 }
 # the same margin as func, for the new route
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 report_worst_slack -min
 report_tns -min
 

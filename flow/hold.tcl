@@ -16,7 +16,7 @@ detailed_placement
 check_placement
 global_connect
 
-estimate_parasitics -placement
+estimate_parasitics -placement -spef_file $build/hold_func.spef
 report_worst_slack -min
 report_tns -min
 report_design_area

@@ -2,16 +2,19 @@
 # in shift, scan_clk drives every tree, and paths between trees that func treats as crossings have a hold check
 set corners {ff}
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/sessions.tcl
 
+# func's placement estimate, written by flow/hold.tcl, is read ahead of the SDC, which picks the port budgets'
+# reference registers as it is read; the estimate itself needs the clocks to know the clock nets
 set ::clock_tree_built 1
-set ::mode_sdc $::env(SHIFT_SDC_FILE)
-load_stage hold_func
+read_db $build/hold_func.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+open_bank_gates
+read_spef $build/hold_func.spef
+read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
-
-# the bank gates' test enable is held at 0 here: with it at 1 the gate's timing model passes no rising
-# edge in this timer, which left the gated registers out of repair
-set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *u_clocks.u_*_gate.*] -filter "name == SE"]
 
 estimate_parasitics -placement
 report_clock_slack

@@ -87,8 +87,10 @@ figure "macros" [llength $macros] 9 [expr {[llength $macros] == 9}]
 
 set halo 1000
 set buffer_area 0.0729
-# fillers of the final layout take the free room, so they are left out
-set cells [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]] ? [continue] : $inst}}]
+# the band is held for hold buffers: the fillers of the final layout and the buffers that hold repair put there
+# (holdN) count as free room
+set cells [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]
+    || [regexp {^hold[0-9]+$} [$inst getName]] ? [continue] : $inst}}]
 set cell_boxes [lmap inst $cells {box [$inst getBBox]}]
 set row_boxes [lmap row [$block getRows] {box [$row getBBox]}]
 foreach macro $macros {
