@@ -148,6 +148,24 @@ module sbc_tb;
     end
   end
 
+  // scan_clk runs in the test-mode run only, where the bus master and the receiver follow it
+  bit scan_running = 0;
+  bit on_scan_clock = 0;
+  realtime scan_edge = -1.0;
+
+  initial begin
+    #4410;
+    forever begin
+      if (!scan_running)
+        wait (scan_running);
+      scan_edge = $realtime;
+      scan_clk = 1;
+      #5000;
+      scan_clk = 0;
+      #5000;
+    end
+  end
+
   // reporting
   string test_name = "";
   int errors = 0;
@@ -296,6 +314,25 @@ module sbc_tb;
     end
   end
 
+  // receiver on scan_clk, always ready
+  // In test mode the divided domains take each held value twice, so lengths and codes are not meaningful
+  // and a frame ends at m_axis_tlast alone.
+  always @(posedge scan_clk)
+    if (on_scan_clock && link_rst_n && m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      if (open_frame == null) begin
+        if (m_axis_tdata != SYNC_WORD)
+          fail($sformatf("frame starts with %08x instead of the sync word", m_axis_tdata));
+        open_frame = new();
+        open_frame.first_time = $realtime;
+      end
+      open_frame.words.push_back(m_axis_tdata);
+      if (m_axis_tlast === 1'b1 || open_frame.words.size() >= 142) begin
+        frames.push_back(open_frame);
+        frame_count = frames.size();
+        open_frame = null;
+      end
+    end
+
   function automatic int words_read_by(realtime moment);
     int count = 0;
     foreach (read_times[i])
@@ -401,15 +438,26 @@ module sbc_tb;
   // ahb-lite master
   int last_waits = 0;
 
-  task automatic ahb_align();
-    if ($realtime != hclk_edge)
+  task automatic bus_cycle();
+    if (on_scan_clock)
+      @(posedge scan_clk);
+    else
       @(posedge hclk);
+  endtask
+
+  function automatic bit on_bus_edge();
+    return $realtime == (on_scan_clock ? scan_edge : hclk_edge);
+  endfunction
+
+  task automatic ahb_align();
+    if (!on_bus_edge())
+      bus_cycle();
   endtask
 
   // bus outputs change a short hold time after the hclk edge, so no sampling race is possible
   task automatic drive_bus(bit select, bit [15:0] address, bit [1:0] kind, bit write, bit [2:0] size,
                            bit [31:0] data);
-    if ($realtime == hclk_edge)
+    if (on_bus_edge())
       #(HOLD);
     ahb_hsel = select;
     ahb_haddr = address;
@@ -424,7 +472,7 @@ module sbc_tb;
   endtask
 
   task automatic drive_hresetn(bit value);
-    if ($realtime == hclk_edge)
+    if (on_bus_edge())
       #(HOLD);
     hresetn = value;
   endtask
@@ -435,16 +483,16 @@ module sbc_tb;
     bit error_cycle = 0;
     ahb_align();
     drive_bus(1'b1, address, 2'b10, write, size, ahb_hwdata);
-    @(posedge hclk);
+    bus_cycle();
     while (!ahb_hready && waits < 200) begin
       waits++;
-      @(posedge hclk);
+      bus_cycle();
     end
 
     drive_idle(write ? data : 32'h0);
     waits = 0;
     forever begin
-      @(posedge hclk);
+      bus_cycle();
       if (ahb_hreadyout === 1'b1)
         break;
       if (error_cycle)
@@ -552,7 +600,7 @@ module sbc_tb;
         fail($sformatf("%s: STATUS bit %0d stayed %0d", what, index, !value));
         break;
       end
-      repeat (4) @(posedge hclk);
+      repeat (4) bus_cycle();
     end
   endtask
 
@@ -1929,6 +1977,121 @@ module sbc_tb;
       fail($sformatf("%0d frames received, 10 expected", frame_count));
   endtask
 
+  // every domain back in reset, bench receivers and counters cleared
+  task automatic restart_for_test_mode();
+    @(posedge hclk);
+    drive_hresetn(1'b0);
+    core_rst_n = 0;
+    link_rst_n = 0;
+    monitor_on = 0;
+    new_epoch();
+    stimulus_shaped = 0;
+    #(100 * NS);
+    frames.delete();
+    frame_count = 0;
+    open_frame = null;
+    open_words = 0;
+    seeking_sync = 0;
+    held_valid = 0;
+
+    // core_clk and hclk come to rest low before test_mode rises
+    core_stopped = 1;
+    hclk_stopped = 1;
+    #(20 * NS);
+  endtask
+
+  // test mode
+  task automatic run_test_mode();
+    bit [33:0] entry;
+    bit [63:0] word;
+    int words = 0;
+    int delivered;
+    budget = 2048;
+    class_bias = 32'h0C080400;
+    stimulus_offset = 1234;
+    map_plan[0] = {2'd1, 32'hFFFF_FFFF};
+    map_plan[1] = {2'd2, 32'h0000_0000};
+    map_plan[2] = {2'd3, 32'h0F0F_F0F0};
+    map_plan[3] = {2'd0, 32'h0000_0000};
+
+    // every root on scan_clk, with core_clk and hclk at rest
+    test_mode = 1;
+    on_scan_clock = 1;
+    core_stopped = 1;
+    hclk_stopped = 1;
+    scan_running = 1;
+    tready_mode = 1;
+    repeat (12) @(posedge scan_clk);
+    #(HOLD);
+    link_rst_n = 1;
+    core_rst_n = 1;
+    @(posedge scan_clk);
+    drive_hresetn(1'b1);
+
+    wait_core_up();
+    check_register(ID_OFFSET, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    configure();
+    for (int e = 0; e < 4; e++)
+      write_map(e, map_plan[e]);
+    for (int e = 0; e < 4; e++) begin
+      read_map(e, entry);
+      if (entry != map_plan[e])
+        fail($sformatf("map entry %0d reads %09x, %09x written", e, entry, map_plan[e]));
+    end
+    write_coefficient(77, 64'h0123_4567_89AB_CDEF);
+    read_coefficient(77, word);
+    if (word != 64'h0123_4567_89AB_CDEF)
+      fail($sformatf("coefficient word 77 reads %016x", word));
+
+    // frame 0 takes its entry when the core leaves reset
+    @(posedge scan_clk);
+    #(HOLD);
+    core_rst_n = 0;
+    #(120 * NS);
+    core_rst_n = 1;
+    wait_core_up();
+
+    // four frames of samples on every second scan_clk edge
+    for (int n = 0; n < 4 * 256; n++) begin
+      @(posedge scan_clk);
+      #(HOLD);
+      adc_data = stimulus(n);
+      adc_valid = 1'b1;
+      @(posedge scan_clk);
+      #(HOLD);
+      adc_valid = 1'b0;
+    end
+    wait_frames(4, 10 * US);
+    for (int f = 0; f < 4; f++)
+      if (check_numbered(f, f, "test mode") && header_entry(frames[f]) != map_plan[f])
+        fail($sformatf("frame %0d carries entry %09x, %09x expected", f, header_entry(frames[f]), map_plan[f]));
+    check_register(FRAMES_OFFSET, 32'hFFFF, 4, "FRAMES");
+    check_register(OVERRUNS_OFFSET, 32'hFFFF, 0, "OVERRUNS");
+    foreach (frames[f])
+      words += frames[f].words.size();
+    note($sformatf("%0d frames of %0d words delivered on scan_clk", frame_count, words));
+
+    // samples offered on core_clk while scan_clk rests must not be taken
+    delivered = frame_count;
+    @(posedge scan_clk);
+    #(HOLD);
+    scan_running = 0;
+    core_stopped = 0;
+    hclk_stopped = 0;
+    start_samples(1, 2, 6 * 256);
+    wait_samples(6 * 256);
+    @(posedge core_clk);
+    core_stopped = 1;
+    hclk_stopped = 1;
+    #(20 * NS);
+    scan_running = 1;
+    repeat (1000) @(posedge scan_clk);
+    if (frame_count != delivered)
+      fail($sformatf("%0d frames delivered from samples offered on core_clk", frame_count - delivered));
+    check_register(FRAMES_OFFSET, 32'hFFFF, 4, "FRAMES after samples on core_clk");
+    check_register(OVERRUNS_OFFSET, 32'hFFFF, 0, "OVERRUNS after samples on core_clk");
+  endtask
+
   // run selection
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1953,7 +2116,11 @@ module sbc_tb;
       "link_reset": run_link_reset();
       "ahb_reset": run_ahb_reset();
       "first_access": run_first_access();
-      "reset_phase": run_reset_phase();
+      "reset_phase": begin
+        run_reset_phase();
+        restart_for_test_mode();
+        run_test_mode();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
