@@ -135,13 +135,17 @@ picture: $(BUILD_DIR)/final.odb
 	PICTURE_ODB=$(BUILD_DIR)/final.odb PICTURE_BOXES=$(BUILD_DIR)/picture.txt $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
 	python3 scripts/layout_picture.py $(BUILD_DIR)/picture.txt $(BUILD_DIR)/final.png 800
 
-# the whole sign-off from a clean checkout, its figures written to runs/signoff.csv, then the project's own checks of
-# what the command does not measure;
-# every step runs, and the target fails if any of them failed
-signoff: $(BUILD_DIR)/final.odb
+# hand-off views: make views
+include flow/views.mk
+
+# the whole sign-off from a clean checkout: the views first, since the command holds the committed ones equal to them,
+# then the command with its figures written to runs/signoff.csv, the project's own checks of what the command does not
+# measure, and the views read back; every step runs, and the target fails if any of them failed
+signoff: $(BUILD_DIR)/final.odb $(VIEW_FILES)
 	status=0; \
 	signoff run signoff/sbc.toml --record --out build/signoff/sbc -j $(SIGNOFF_J) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
 
 own-checks: $(BUILD_DIR)/final.odb

@@ -156,3 +156,24 @@ reason = "status copies held by allocation during the status handshake and taken
 scheme = "qualified"
 from = ["frame_lengths"]
 reason = "length FIFO words, read on link_clk only behind the synchronized Gray write pointer of the length FIFO"
+
+# hand-off views: the committed LEF and Liberty equal the ones that make views builds from the final layout
+[[rebuilt]]
+committed = "views/sbc.lef"
+built = "build/sbc/views/sbc.lef"
+
+[[rebuilt]]
+committed = "views/sbc_func_ss.lib"
+built = "build/sbc/views/sbc_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/sbc_func_ff.lib"
+built = "build/sbc/views/sbc_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/sbc_shift_ss.lib"
+built = "build/sbc/views/sbc_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/sbc_shift_ff.lib"
+built = "build/sbc/views/sbc_shift_ff.lib"

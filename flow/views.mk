@@ -1,0 +1,72 @@
+# hand-off views of the routed block
+VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEWS_WORK ?= $(VIEWS_DIR)-work
+# one thread a session, so that make -j 3 runs three sessions beside a routing run
+VIEW_OPENROAD := VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) FLOW_THREADS=1 openroad -no_init -no_splash -exit -threads 1
+
+VIEW_LIBERTY := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/sbc_$(mode)_$(corner).lib))
+VIEW_SPEF := $(foreach corner,ss tt ff,$(VIEWS_DIR)/sbc_$(corner).spef)
+VIEW_FILES := $(VIEWS_DIR)/sbc.gds $(VIEWS_DIR)/sbc.lef $(VIEWS_DIR)/sbc.v $(VIEWS_DIR)/sbc_power.v $(VIEW_LIBERTY) $(VIEW_SPEF) \
+	$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+VIEW_INPUTS := $(BUILD_DIR)/final.odb $(VIEWS_WORK)/views.inputs
+
+.PHONY: views check-views
+
+views: check-views
+
+$(VIEWS_WORK):
+	mkdir -p $@
+
+$(VIEWS_WORK)/views.inputs: flow/views.tcl flow/sessions.tcl $(SETUP) FORCE | $(VIEWS_WORK) ; $(stamp)
+
+# gds without the stream's dates, written with the final database
+$(VIEWS_DIR)/sbc.gds: $(BUILD_DIR)/final.odb
+	@mkdir -p $(@D)
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); options = db.SaveLayoutOptions(); \
+		options.gds2_write_timestamps = False; layout.write(sys.argv[2], options)' $(BUILD_DIR)/final.gds $@.part
+	mv $@.part $@
+
+$(VIEWS_DIR)/sbc.lef $(VIEWS_DIR)/sbc.v $(VIEWS_DIR)/sbc_power.v &: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	VIEW_STEP=abstract $(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log > /dev/null
+	@grep "^views:" $(VIEWS_WORK)/abstract.log
+
+# the kit has one rc rule set, so the three corners' files are equal
+$(VIEWS_DIR)/sbc_%.spef: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	VIEW_STEP=spef VIEW_CORNER=$* $(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/spef_$*.log > /dev/null
+
+# timing models, a session for each mode and corner
+# their sdc is the mode's without the ports' drivers and loads, because write_timing_model counts a clock port's driver
+# into every arc and adds an output's load to its clock-to-output table a second time (11 ps at SS on the stream port)
+$(VIEWS_WORK)/func.sdc: $(SDC_FILE)
+$(VIEWS_WORK)/shift.sdc: $(SHIFT_SDC_FILE)
+$(VIEWS_WORK)/func.sdc $(VIEWS_WORK)/shift.sdc: | $(VIEWS_WORK)
+	grep -v -E '^(set_driving_cell|set_load) ' $< > $@
+	! grep -q -E 'set_driving_cell|set_load' $@
+
+define view_model
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2) $(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/$(1)_$(2).log > /dev/null
+	@grep "^views:" $(VIEWS_WORK)/$(1)_$(2).log
+endef
+
+$(VIEWS_DIR)/sbc_func_%.lib: $(VIEW_INPUTS) $(VIEWS_WORK)/func.sdc
+	$(call view_model,func,$*)
+
+$(VIEWS_DIR)/sbc_shift_%.lib: $(VIEW_INPUTS) $(VIEWS_WORK)/shift.sdc
+	$(call view_model,shift,$*)
+
+# constraints as delivered
+$(VIEWS_DIR)/func.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/shift.sdc: $(SHIFT_SDC_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# read back, three flat timing sessions at a time
+check-views: $(VIEW_FILES) scripts/check_views.py
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK)/check --layout $(BUILD_DIR)/final.odb --jobs 3 \
+		2>&1 | tee $(VIEWS_WORK)/check.log
