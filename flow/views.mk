@@ -10,7 +10,7 @@ VIEW_FILES := $(VIEWS_DIR)/sbc.gds $(VIEWS_DIR)/sbc.lef $(VIEWS_DIR)/sbc.v $(VIE
 	$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
 VIEW_INPUTS := $(BUILD_DIR)/final.odb $(VIEWS_WORK)/views.inputs
 
-.PHONY: views check-views
+.PHONY: views check-views check-views-damaged
 
 views: check-views
 
@@ -70,3 +70,7 @@ $(VIEWS_DIR)/shift.sdc: $(SHIFT_SDC_FILE)
 check-views: $(VIEW_FILES) scripts/check_views.py
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK)/check --layout $(BUILD_DIR)/final.odb --jobs 3 \
 		2>&1 | tee $(VIEWS_WORK)/check.log
+
+# the read-back seen failing: damaged copies of the views must fail it
+check-views-damaged: $(VIEW_FILES)
+	tests/views_damaged/run.sh $(VIEWS_DIR) $(BUILD_DIR)/final.odb build/views_damaged

@@ -1,0 +1,70 @@
+#!/bin/bash
+# the views' read-back must fail on damaged views: a copy of the built views with one LEF pin renamed, one GDS pin
+# label moved off its pin, and the setup checks of the func SS model made 20 ps larger; passes only if
+# scripts/check_views.py fails on each of the three, and on nothing else
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+views=${1:-$root/build/sbc/views}
+layout=${2:-$root/build/sbc/final.odb}
+out=${3:-$root/build/views_damaged}
+rm -rf "$out"
+mkdir -p "$out"
+cp -r "$views" "$out/views"
+cd "$root"
+
+# lef: adc_valid renamed
+sed -i 's/^  PIN adc_valid$/  PIN adc_valid_damaged/; s/^  END adc_valid$/  END adc_valid_damaged/' "$out/views/sbc.lef"
+grep -q 'PIN adc_valid_damaged' "$out/views/sbc.lef"
+
+# gds: the labels of adc_valid moved 20 um into the block
+python3 - "$out/views/sbc.gds" <<'PY'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+moved = 0
+for index in layout.layer_indexes():
+    for shape in top.shapes(index).each():
+        if shape.is_text() and shape.text_string == "adc_valid":
+            shape.text = shape.text.moved(db.Vector(round(20 / layout.dbu), 0))
+            moved += 1
+if not moved:
+    sys.exit("adc_valid has no label")
+layout.write(sys.argv[1])
+PY
+
+# liberty: every setup check of the func SS model 20 ps larger
+python3 - "$out/views/sbc_func_ss.lib" <<'PY'
+import re, sys
+lines = open(sys.argv[1]).read().split("\n")
+kind = None
+changed = 0
+for index, line in enumerate(lines):
+    found = re.search(r"timing_type : (\w+);", line)
+    if found:
+        kind = found.group(1)
+    value = re.match(r'^(\s*)values\("([-0-9.eE+]+)"\);', line)
+    if value and kind and kind.startswith("setup_"):
+        lines[index] = f'{value.group(1)}values("{float(value.group(2)) + 20:.5f}");'
+        changed += 1
+if not changed:
+    sys.exit("no setup check in the model")
+open(sys.argv[1], "w").write("\n".join(lines))
+PY
+
+status=0
+python3 scripts/check_views.py --views "$out/views" --work "$out/work" --layout "$layout" --case func_ss \
+    > "$out/check.log" 2>&1 || status=$?
+cat "$out/check.log"
+failed=$(grep -c '^FAIL' "$out/check.log" || true)
+lef=$(grep -c '^FAIL .*signal pins against .*not in the netlist: adc_valid_damaged' "$out/check.log" || true)
+gds=$(grep -c '^FAIL .*adc_valid (no pin shape under the label)' "$out/check.log" || true)
+lib=$(grep -c '^FAIL func ss input .*core_clk' "$out/check.log" || true)
+echo "views_damaged: check_views exit $status, $failed failed lines; lef $lef, gds $gds, func ss model $lib"
+if [ "$status" -ne 0 ] && [ "$lef" -ge 1 ] && [ "$gds" -ge 1 ] && [ "$lib" -ge 1 ]; then
+    echo "views_damaged: PASS, the read-back failed on each damaged view"
+else
+    echo "views_damaged: FAIL"
+    exit 1
+fi
