@@ -1,31 +1,80 @@
 Integration notes
 =================
 
-The node carries four copies of ``sbc``, one per return leg. Each copy is a flat hard block with its own clocks, resets, stream port and AHB-Lite slave. The ports and registers are given in :doc:`interface`, and the design in :doc:`specification`.
+The node carries four copies of ``sbc``, one per return leg. Each copy is a flat hard block with its own clocks, resets, stream port and AHB-Lite slave. The ports and registers are given in :doc:`interface`, and the design in :doc:`specification`. The figures in these notes come from run r07 (``runs/r07-closure.rst``) unless a line names another run.
 
-Clocks and resets
------------------
+Views
+-----
 
-``core_clk`` comes from the node PLL at 1.0 GHz and enters on the west edge beside the converter port. The block divides it by 2 and 4 itself, so no divided clock is supplied. ``link_clk`` (312.5 MHz, east) comes from the uplink SerDes and ``hclk`` (200 MHz, north) from the fabric. The three are asynchronous to one another, and every crossing between them is inside the block.
+``make views`` builds every hand-off view from the final layout into ``build/sbc/views/``, and ``make signoff`` builds them too. The LEF and the four Liberty files are small text views and are also committed under ``views/``, where the sign-off command's ``rebuilt`` check holds them equal to the ones just built.
 
-All resets are active low. ``core_rst_n`` and ``link_rst_n`` may assert and release at any time, because each passes a synchronizer inside. ``core_rst_n`` must stay low for at least 100 ns. ``hresetn`` must be released on an ``hclk`` edge, since the AHB slave takes it directly and it is timed as an AHB input with the 2.5 ns budget. The divided clocks leave every core reset in the same phase to ``core_clk``, so frame timing after a reset does not depend on where the reset's edges fall.
+.. list-table::
+   :header-rows: 1
 
-Bring-up
---------
+   * - View
+     - File
+     - Use
+   * - layout
+     - ``sbc.gds``
+     - merge into the node's GDS; the SRAMs are empty cells of the kit's abstracts
+   * - abstract
+     - ``sbc.lef``
+     - placement and routing of the node
+   * - timing, ``func``
+     - ``sbc_func_ss.lib``, ``sbc_func_ff.lib``
+     - the node's timing at SS and FF
+   * - timing, ``shift``
+     - ``sbc_shift_ss.lib``, ``sbc_shift_ff.lib``
+     - the node's scan shift timing at SS and FF
+   * - netlist
+     - ``sbc.v``, ``sbc_power.v``
+     - the final netlist without and with supply pins, for equivalence, LVS and gate-level simulation
+   * - parasitics
+     - ``sbc_ss.spef``, ``sbc_tt.spef``, ``sbc_ff.spef``
+     - flat timing of the node with the final netlist
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+     - the block's own modes, as the block was closed against them
 
-After the three resets, software waits for ``STATUS.CORE_DOWN`` to clear, writes ``BUDGET``, ``RATE`` and ``CLASS_BIAS``, loads the carrier map through the map window (``MAP_CLASS`` first, then the mask of each entry), loads a prototype into the shadow coefficient set through the coefficient window (the low half of each word first), and requests a swap with ``CTRL.SWAP``. The swap is taken when the first pair of a frame starts, so the converter may be started at once. ``model/prototype.py`` writes the project's prototype as 128 words.
+Each Liberty file is written from the extracted layout with one corner loaded, from the mode's SDC without its driving cells, so that an arc does not count the port's driver twice. The node's flat timing should read the netlist and the SPEF of the same corner. Hold inside the block was closed with at least 15 ps of margin at FF in the flow, and flat timing of a node can read a few ps worse than the block alone.
 
-Software that changes a map entry while frames run sees the whole old or the whole new entry in each frame. A new prototype is loaded into the shadow and swapped in the same way. Coefficient writes while a swap is pending end with an AHB ERROR, and ``STATUS.SWAP_PENDING`` shows when the bus may write again.
+The views are read back by ``make check-views``. The LEF's and the GDS's pin names equal the final netlist's ports, every pin lies on the block's edge, and the LEF leaves the reserved M7 stripes open. Each Liberty model, instanced alone in OpenSTA with the mode's clocks and budgets, gives a port-to-register and a register-to-port path within 2 ps of slack of the block's own extracted timing of the same path.
 
-Stream
-------
+Clocks and latencies
+--------------------
 
-The stream port sends whole frames, each starting with the sync word 0x7FFE8001 and carrying its length in its second word. When the receiver holds ``m_axis_tready`` low until the buffer of 256 words of 64 bits is full, whole frames are dropped, counted in ``DROPPED`` and flagged in the next frame, and the frame numbers show the gap. Rate control (``RATE.GAIN`` above 0) lowers the bit pool as the buffer fills, so that a shared uplink can be held at a budget.
+``core_clk`` comes from the node PLL at 1.0 GHz and enters on the west edge beside the converter port. The block divides it by 2 and 4 itself, so no divided clock is supplied. ``link_clk`` (312.5 MHz, east) comes from the uplink SerDes and ``hclk`` (200 MHz, north) from the fabric. The three are asynchronous to one another, and every crossing between them is inside the block. In ``shift``, ``scan_clk`` (south) drives every tree through the test muxes.
+
+The insertion delays below run from each clock port to the register clock pins of the final layout, extracted. The node's tree should treat the mean as the block's clock latency. The Liberty models carry the same latency in their port-to-register and register-to-port arcs.
+
+.. list-table:: Insertion delay, mean / latest register (ps), run r07, ``scripts/check_clocks.tcl``
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+   * - ``core_clk``
+     - 310.1 / 334.2
+     - 206.1 / 229.4
+   * - ``div2_clk`` (from ``core_clk``)
+     - 348.0 / 374.1
+     - 229.6 / 253.1
+   * - ``div4_clk`` (from ``core_clk``)
+     - 309.3 / 323.4
+     - 201.5 / 214.5
+   * - ``link_clk``
+     - 398.2 / 443.3
+     - 246.9 / 254.8
+   * - ``hclk``
+     - 443.2 / 491.2
+     - 271.5 / 281.1
+
+``link_clk`` and ``hclk`` carry the trims that bring their registers level with the core and divided trees when ``scan_clk`` drives them all in ``shift``, so in ``func`` their means stand 88 and 133 ps after ``core_clk``'s at SS. They are asynchronous to ``core_clk``, so this costs no timing inside the block, and the node's tree should balance against these figures, not against ``core_clk``'s.
 
 Port timing
 -----------
 
-The block's budgets count from the mean clock arrival at its registers.
+The block's budgets count from the mean clock arrival at its registers, so a node that balances its own registers to that mean can use the budgets as they stand.
 
 .. list-table::
    :header-rows: 1
@@ -39,18 +88,46 @@ The block's budgets count from the mean clock arrival at its registers.
    * - stream (``m_axis_*``)
      - east
      - outputs and ``m_axis_tready`` 1.4 ns on ``link_clk``
-   * - AHB-Lite and ``irq``
+   * - AHB-Lite, ``hresetn`` and ``irq``
      - north
      - inputs and outputs 2.5 ns on ``hclk``
-   * - scan
+   * - scan (``scan_in``, ``scan_out``), and every port in ``shift``
      - south
-     - 40% of the ``scan_clk`` period each way, ``shift`` mode only
+     - 40% of the ``scan_clk`` period each way
 
-Each data port is characterized with a BUFx2_ASAP7_75t_R driver and a 4 fF load.
+Each data port is characterized with a BUFx2_ASAP7_75t_R driver and a 4 fF load. ``core_rst_n``, ``link_rst_n``, ``test_mode`` and ``scan_en`` are static or asynchronous and have no budget.
+
+Resets and bring-up
+-------------------
+
+All resets are active low. ``core_rst_n`` and ``link_rst_n`` may assert and release at any time, because each passes a synchronizer inside. ``core_rst_n`` must stay low for at least 100 ns. ``hresetn`` must be released on an ``hclk`` edge, since the AHB slave takes it directly and it is timed as an AHB input with the 2.5 ns budget. Each reset may be applied alone and in any order, with the effects given in the specification's reset table.
+
+The divided clocks leave every core reset in the same phase to ``core_clk``, one core cycle after the synchronized reset releases, without a runt pulse. Frame timing after a reset relies on this. The evidence is the divider phase simulation of ``sbc_clocks`` with the kit's cell models, which pulses ``core_rst_n`` at random lengths and gaps and checks the divided clocks' first edges after each release:
+
+.. code-block:: text
+
+   $ tests/divider_phase/run.sh build/divider_phase 1
+   divider_phase: seed 1, 601 pulses (139 of 100 ns, 162 over 1 us, 69 under 16 ns, 35 after a gap under 21 ns), 596 core resets, 596 releases, div2 and div4 rise together 1 core cycle after every release, shortest divided pulse 1.000 ns, 8/8 start phases: PASS
+
+After the three resets, software waits for ``STATUS.CORE_DOWN`` to clear, writes ``BUDGET``, ``RATE`` and ``CLASS_BIAS``, loads the carrier map through the map window (``MAP_CLASS`` first, then the mask of each entry), loads a prototype into the shadow coefficient set through the coefficient window (the low half of each word first), and requests a swap with ``CTRL.SWAP``. The swap is taken when the first pair of a frame starts, so the converter may be started at once. ``model/prototype.py`` writes the project's prototype as 128 words.
+
+Software that changes a map entry while frames run sees the whole old or the whole new entry in each frame. A new prototype is loaded into the shadow and swapped in the same way. Coefficient writes while a swap is pending end with an AHB ERROR, and ``STATUS.SWAP_PENDING`` shows when the bus may write again.
+
+Stream
+------
+
+The stream port sends whole frames, each starting with the sync word 0x7FFE8001 and carrying its length in its second word. When the receiver holds ``m_axis_tready`` low until the buffer of 256 words of 64 bits is full, whole frames are dropped, counted in ``DROPPED`` and flagged in the next frame, and the frame numbers show the gap. Rate control (``RATE.GAIN`` above 0) lowers the bit pool as the buffer fills, so that a shared uplink can be held at a budget.
 
 Physical
 --------
 
-The block uses M1 to M7 for signals. A third of the M7 tracks, in 43 stripes spread evenly across the block, carry routing blockages in the layout and are left free in the LEF, so that node buses can pass over the block on M7. Power is a mesh on M8 and M9 with the block's supply pins on M9. The outline is a rectangle 1.6 wide by 1 high; the core of run r02 is 261.8 by 162.0 um.
+The block is 266.112 by 166.320 um (LEF ``SIZE``), a rectangle of 1.6 to 1 around a core of 261.8 by 162.0 um. Signal pins are on M4 on the west and east edges and on M5 on the north and south edges, grouped by interface as in the port timing table, and none lies within 5 um of an SRAM.
 
-The hand-off views (GDS, LEF, Liberty for ``func`` and ``shift``, netlist, SPEF and SDC) are not yet built, because the block has not been routed.
+Power is a mesh on M8 and M9 over M1, M2, M5, M6 and M7 straps inside the block. The supply pins are ``VDD`` and ``VSS`` on the M9 straps, which run north to south, 1.6 um wide, with the straps of each net 10.8 um apart and the two nets interleaved. The LEF gives the M8 straps in the same pins. The node's grid should connect to the M9 straps over their whole length. The sign-off command measures the block's static drop with each SRAM at 3 mW and its sources on the M9 straps; for run r07 that check had not reported when these notes were written, and the last figure, from run r04e, was 3.60% on VDD at the west SRAMs against 3%.
+
+Signals use M2 to M7. A third of the M7 tracks are left to the node's buses: 43 stripes of 32 tracks (2.048 um) every 96 tracks (6.144 um), from x = 2.032 um, run the block's full height. The layout has routing blockages on them, and the LEF's M7 obstruction leaves them open, so the node's router sees them as free. The block's own M7 supply straps stand between the stripes.
+
+Open items
+----------
+
+The block's sign-off status, with each open item, its figure and its cause, is in the README. An integrator should note in particular that the block is not signed off; that hold in ``shift`` misses by up to 8.4 ps on AHB inputs into hclk registers, so the node's scan timing of those inputs should keep at least 10 ps of extra hold margin until it is closed; that the scan-enable pins inside the block see up to 0.379 ns of slew at SS against 0.32; and that the static drop of run r07 is not yet reported.

@@ -382,9 +382,9 @@ The div2 tree is the latest and bounds the plan. Its path from the core root pas
    * - Rule
      - Bound
      - Reason
-   * - *T* ≥ *D* − 70 ps
+   * - *T* ≥ *D* − 50 ps
      - crossing skew
-     - 10 ps inside the 80 ps limit between core_clk and div2
+     - 30 ps inside the 80 ps limit between core_clk and div2, since the crossing pairs spread about 20 ps wider than the trees' means (run r06: 89.7 ps at SS with *T* = *D* − 70)
    * - *T* + *s* ≤ 340 ps
      - core_clk ceiling
      - 10 ps inside the 350 ps ceiling
@@ -392,7 +392,7 @@ The div2 tree is the latest and bounds the plan. Its path from the core root pas
      - trims add delay only
      - a tree cannot lose trims that it does not have
 
-The tree stage aims at *T* = *D* − 60 ps on estimated wires, and the ECO plans *T* again on the extracted layout as the largest of *D* − 70 ps and the smaller of the other two bounds. The window is therefore *D* − 70 ≤ *T* ≤ 340 − *s*, which is open while *D* + *s* ≤ 410 ps. Where the trims leave less than 10 ps to a limit, the tree structure is changed instead.
+The tree stage aims at *T* = *D* − 55 ps on estimated wires, and the ECO plans *T* again on the extracted layout as the larger of *D* − 50 ps and the mean of the largest core_clk tree, capped at 340 − *s*. The window is therefore *D* − 50 ≤ *T* ≤ 340 − *s*, which is open while *D* + *s* ≤ 390 ps (run r07: *D* 352.2 ps, *s* 29.5 ps, *T* 302.2 ps). Where the trims leave less than 10 ps to a limit, the tree structure is changed instead: the tree stage puts every core register that stands more than 5 ps further from its div2 or div4 partners than the clocks' means behind a buffer on its own leaf, so that the crossing pairs follow the means (run r07: 168 of 254 such registers, crossing skew 55.7 ps at SS).
 
 link_clk and hclk are asynchronous in ``func``, but in ``shift`` ``scan_clk`` drives every tree through the test muxes, and their registers meet core and divided registers (the map SRAM's write port, and the stream outputs against the scan budgets). Their trees are trimmed to the mean of the core_clk, div2 and div4 registers, so that ``shift`` keeps the offsets that ``func`` has. Hold repair in ``shift`` takes only what is left.
 

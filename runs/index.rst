@@ -177,6 +177,36 @@ Layout runs in order. Times are at SS after the stage named, with 5% OCV, 10% on
      - 0
      - 22,583 at 53%
      - ``r06-closure.rst``
+   * - r07
+     - same
+     - from an empty build folder: placement, scan stitching, tree with the crossing registers buffered, hold repair in func and in shift
+     - +1.6 at the tree
+     - 0
+     - func +9.0 (2,462 buffers), shift +10.0 (2,020)
+     - —
+     - —
+     - 22,522 at 53%
+     - ``r07-closure.rst``
+   * - r07
+     - same
+     - global route and repair, detailed route
+     - +2.0
+     - 0
+     - +27.6 at SS
+     - 0
+     - 0
+     - 22,530 at 53%
+     - ``r07-closure.rst``
+   * - r07
+     - same
+     - ECO (plans, func and shift hold repair to 15 ps), routed again, finish
+     - +30.5 (flow, two corners)
+     - 0
+     - +15.0 in shift before the new route (flow); func repaired to 15 ps (5,197 buffers)
+     - 0
+     - 0
+     - 22,961 at 54%
+     - ``r07-closure.rst``
 
 Function runs of the sign-off command:
 
@@ -219,3 +249,15 @@ Function runs of the sign-off command:
      - every check, from ``make signoff`` in a clone of commit f52322b
      - fail: 23 pass; slack, clocks, electrical and ir open; record failed on the stale pending row ``sbc:record``
      - ``r04e-eco-signoff.rst``
+   * - function (r07)
+     - lock, design, bench, coverage, mutants, ``--record``, beside the layout
+     - pass: 499.94 MS/s, 95.8% and 93.6%, 30 of 30 and 20 of 20 by the design's own bench
+     - ``r07-closure.rst``
+   * - sbc (r07)
+     - every other check on the final layout of run r07, ``--record``
+     - stopped at the session's end: 13 pass; slack (shift hold −8.4 ps) and electrical (scan-enable slew) open; clocks, routing, ir, power, macros, sdc, constrained, exceptions, levels, goals and record unreported
+     - ``r07-closure.rst``
+   * - release (r07)
+     - ``--release``, every check
+     - stopped at the session's end after 12 passes
+     - ``r07-closure.rst``

@@ -2,55 +2,66 @@
 
 Hailsham-SBC is the return-band sub-band compressor of a cable digital-return node. It takes 12-bit converter samples of one 5 to 204 MHz return leg at 409.6 MS/s, splits them into 32 bands of 6.4 MHz with a 512-tap polyphase filter bank, codes a 2.2 dB-step scale factor per band, drops the bands that the carrier map marks empty, quantizes the rest from a pooled bit budget steered by the output buffer's fill, and packs sync-word frames onto a 32-bit AXI4-Stream port. An AHB-Lite slave gives the registers, the carrier map and the prototype filter. The block is one flat level, `sbc`, in ASAP7: a 1.0 GHz core clock with on-block 2:1 and 4:1 clocks, an asynchronous 312.5 MHz stream clock and a 200 MHz AHB clock, and nine SRAMs.
 
-![Final layout of run r06](runs/r06-final.png)
+![Final layout of run r07](runs/r07-final.png)
 
-*Cells of the routed and filled layout of run r06 by unit (`runs/r06-closure.rst`), after its ECO: SRAMs dark, window red, transform orange, div2 stages blue, packer and stream green, AHB registers purple, M7 reservation pale blue; grey cells belong to no unit (clock, hold and repair buffers, fill).*
+*Cells of the final layout of run r07 (`runs/r07-closure.rst`) by unit, drawn by `make picture` without filler, tap and decap cells: SRAMs near black, capture and history grey, window red, transform salmon, scale light blue, allocation blue, quantizer dark blue, packer green, stream dark green, AHB registers purple, clock unit black. A cell whose name gives no unit (synthesis numbers most gates, and the tree and repair name their buffers by kind) takes the unit of most of its neighbours on signal nets; the few left are light grey. The M7 reservation shows as pale blue stripes where no cell covers it.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), integration is described in [doc/integration.rst](doc/integration.rst), and the plan's review is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is not signed off. The RTL is frozen at commit dd3a2b4. The figures below come from run r06 (`runs/r06-closure.rst`): the flow of commit 9732902 (ECO plan of commit e2aa175) built stage by stage in the working build folder from r05's floorplan, grid and placement, through scan stitching, the tree, hold repair in both modes, routing, the ECO and a second route to a filled GDS with no router violation. The sign-off command then ran on it with the SDC of commit e2aa175, every check but the four function checks (`lock,design,bench,coverage,mutants`, which passed on the same RTL in a clean checkout's `make ci` of commit 9732902), and the project's own checks ran beside it. This is not yet the `make signoff` from a clean checkout that sign-off asks for. When this file was written, the sign-off run had passed 16 checks (lock, size, structure, crossings, equivalence, gate-level simulation, DRC, LVS, RTL match, parasitics, placement, corners, grid, power, sdc, constrained), found open items in slack, electrical and clocks, and not yet reported routing, ir and the rest; the project's clock script missed the core-to-div2 crossing skew at SS, and its floorplan script the room in front of the map SRAM. Each open item, its figure and its cause are in `signoff/pending` and `runs/r06-closure.rst`. Commits after 9732902 mend the scan-port repair that the electrical check found (tried at the stitching stage only) and are not in r06's layout.
+The block is not signed off. The RTL is frozen at commit dd3a2b4. The figures below come from run r07 (`runs/r07-closure.rst`): `make finish` of commit d0f7024 (the flow of commit 4d44a4f) from an empty build folder, synthesis to a filled GDS with no router violation, then `make views` and the views committed in commit 1839fa4. The sign-off command ran on it in two parts, both with `--record`: the function checks (`lock,design,bench,coverage,mutants`) and every other check; the project's own checks and the views' read-back ran beside them. `make signoff` runs the same steps in one command; it was not run as one command here, so that the function checks could run during the layout. When this file was written, the layout part had passed rebuilt, size, structure, grid, equivalence, crossings, placement, LVS, gate-level simulation, DRC, RTL match, parasitics and corners, and found open items in slack (hold in `shift` only) and electrical (scan-enable slew); clocks, routing, ir, power, macros, sdc, constrained, exceptions, levels, goals and record had not reported, and the session's end stops the run. The function part passed lock, design, bench, coverage and mutants. Each open item, its figure and its cause are in `signoff/pending` and `runs/r07-closure.rst`. `runs/signoff.csv` still holds run r04e's layout figures, since the layout part had not reached its record step.
 
 | Closed | Open |
 |---|---|
-| specification, interface, review table (`doc/`), RTL freeze | hold in `func` at FF (−0.3 ps, 1 endpoint) and in `shift` (−40.8 ps at SS, AHB inputs into hclk registers); clock slew at TT (63.4 ps on 6 pins); scan-port slew and buffers (electrical); IR drop and routing not yet reported |
-| bit-exact reference model and case files | core_clk to div2_clk skew at the crossing registers at SS (89.7 ps against 80; 58.0 at FF) |
-| RTL of every unit, nine SRAMs behind wrappers | room in front of the map SRAM's pins on the final layout (13 um2 against 16), taken by shift hold buffers |
-| testbench: 12 runs pass, bank rate 499.94 MS/s | `make signoff` from a clean checkout of the current commit, and SIGNOFF PASS |
-| coverage and mutants pass, no survivor; coverage in CI | CI time: 64 minutes from a clean checkout beside a routing run (aim 20), bounded by placement (35 minutes) |
-| gate-level simulation, equivalence, RTL match, structure, crossings, DRC, LVS, grid, placement, power, corners, parasitics, sdc and constrained in run r06 | |
-| core_clk insertion at SS at its latest register (321.6 ps against 350), divided trees (376.9 and 327.7 against 420), skew in each domain at SS and FF | |
-| eight scan chains of 2,031 or 2,032 flip-flops, shift simulation through all eight, four-state reset and divider phase simulations | |
-| the flow repairs and reports each mode under its own case analysis; the tree stage repeats (the clock cluster is placed in name order) | |
+| specification, interface, review table (`doc/`), RTL freeze | hold in `shift`: −7.8 ps at SS, −8.4 at FF on 1 to 3 of 33,240 endpoints, AHB inputs into hclk registers (r06: −40.8 ps on 76) |
+| bit-exact reference model and case files | slew at SS on 26 scan-enable pins (0.379 ns against 0.32; electrical) |
+| RTL of every unit, nine SRAMs behind wrappers | clock slew at TT, IR drop and routing: not reported by r07's sign-off run when this was written (r06: clock slew 63.4 ps on 6 pins; r04e: VDD drop 3.60%) |
+| testbench: 12 runs pass, bank rate 499.94 MS/s; the main bench catches every mutant, the core test mux and div2 shift delay ones included | `make signoff` as one command from a clean checkout of the current commit, and SIGNOFF PASS |
+| coverage 95.8% and 93.6%, mutants 30 of 30 and 20 of 20 by the design's own bench | the release run of the sign-off command, stopped unfinished at the session's end |
+| setup in `func` and `shift` and hold in `func` at every corner (r07, sign-off `slack`) | CI time: 67 minutes from a clean checkout (aim 20), bounded by the mutants |
+| gate-level simulation, equivalence, RTL match, structure, crossings, DRC, LVS, grid, placement, corners, parasitics and rebuilt in run r07 | |
+| core_clk insertion at SS at its latest register (334.2 ps against 350), divided trees (374.1 and 323.4 against 420), skew in each domain at SS and FF, core to div2 skew at the crossing registers (55.7 ps at SS, 38.9 at FF; r06: 89.7) | |
+| eight scan chains of 2,031 or 2,032 flip-flops, shift simulation through all eight, four-state reset and divider phase simulations; room in front of every SRAM's pins | |
+| hand-off views built by `make views`, read back, committed LEF and Liberty held equal by the sign-off command | |
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section, with the layout, views and figures of run r07 (`runs/r07-closure.rst`; views committed in commit 1839fa4). **It is not signed off**: it is built from the best routed database, r07's, and the release run of the sign-off command (`signoff run signoff/sbc.toml --release`) was started beside the layout part and stopped unfinished when the session ended; it had passed lock, rebuilt, size, structure, design, equivalence, LVS, bench, grid, crossings, coverage and gate-level simulation. A release needs every check to pass with nothing open, so with the items below open it cannot pass.
+
+- Signed off by the sign-off command on r07: no whole run has given SIGNOFF PASS; the checks that passed on r07 are lock, design, bench, coverage and mutants (function part), and rebuilt, size, structure, grid, equivalence, crossings, placement, LVS, gate-level simulation, DRC, RTL match, parasitics and corners (layout part, as far as it had reported).
+- Met by the project's own checks on r07's final layout: insertion delay at SS at the latest register (core_clk 334.2 ps against 350, div2_clk 374.1 and div4_clk 323.4 against 420), skew within 80 ps in every domain at SS and FF, core to divided skew at the crossing registers (55.7 ps at SS and 38.9 at FF for div2, 1.4 and 2.7 for div4), utilization, SLVT share, the M7 reservation, the room in front of each SRAM's pins, eight balanced chains shifted with no error, the four-state reset and the divider phase simulations.
+- Open, with the best figure and its cause: hold in `shift` (−8.4 ps at FF on 3 endpoints, AHB inputs into hclk registers; the flow's repair and the command's reading differ by 23 ps, not yet traced); scan-enable slew at SS (0.379 ns against 0.32 on 26 pins; no stage after stitching repairs the enable); clock slew at TT, IR drop, routing, power, macros, sdc, constrained, exceptions, levels, goals and record not reported on r07 when this was written (r06: clock slew 63.4 ps; r04e: VDD drop 3.60%); CI at 67 minutes against 20.
+- Views delivered, built by `make views` from r07's final layout into `build/sbc/views/`: the GDS (`sbc.gds`), the LEF abstract (`sbc.lef`, M7 reserved stripes open, VDD and VSS on M8 and M9), Liberty for `func` and `shift` at SS and FF (`sbc_func_ss.lib`, `sbc_func_ff.lib`, `sbc_shift_ss.lib`, `sbc_shift_ff.lib`), the netlist without and with supply pins (`sbc.v`, `sbc_power.v`), SPEF at SS, TT and FF, and the SDC of each mode. The LEF and the Liberty files are committed under `views/`. `make check-views` read every view back with no failure, each Liberty model within 0.36 ps of the flat layout's slack on its worst port paths (tolerance 2 ps), and `tests/views_damaged` shows it failing on a damaged LEF, GDS and Liberty model. How to use them is in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from run r06 on the RTL of commit dd3a2b4: the sign-off command's checks on its final layout, the function checks from `make ci` in a clean checkout of commit 9732902, and the project's own scripts of commit e2aa175 on the final layout. Runs are described in `runs/`.
+Figures come from run r07 on the RTL of commit dd3a2b4 (`runs/r07-closure.rst`): the sign-off command's checks on its final layout (`build/signoff/sbc` and, for the function checks, `build/signoff/function`), and the project's own scripts on the same layout. Runs are described in `runs/`.
 
 | Target (specification) | Bar | Measured | Run |
 |---|---|---|---|
-| sustained bank rate | at least 499 MS/s (eight window units, 500 MS/s) | 499.94 MS/s | clean `make ci` of 9732902, sign-off `bench` |
-| setup, every mode and corner, extracted, OCV and uncertainty | no violation | pass (func +25.3 ps at SS) | r06, sign-off `slack` |
-| hold, every mode and corner | no violation | −0.3 ps (`func`, FF, 1 endpoint), −40.8 ps (`shift`, SS, 76 endpoints, AHB inputs into hclk registers) (miss); stream output hold passes | r06, sign-off `slack` |
-| clock slew | 60 ps | 63.4 ps at TT on 6 pins (miss; r04e 125.6 on 25) | r06, sign-off `clocks` |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 12 of 19 items pass; slew 0.964 ns at the chains' first scan inputs and scan-out gates, 12 scan ports without a buffer (miss); the test-mode select and the functional ports pass | r06, sign-off `electrical` |
-| insertion delay at SS, latest register | 350 ps core, 420 ps divided | core 292.5 / 321.6 ps mean / latest, div2 351.8 / 376.9, div4 313.7 / 327.7; FF core 194.6 / 219.0 | r06, `scripts/check_clocks.tcl` |
-| skew per domain | 80 ps | core 50.0 at SS, 40.6 at FF; div2 34.0, div4 20.8, hclk 59.6, link 56.9 at SS | r06, `scripts/check_clocks.tcl` |
-| skew core to divided at crossing registers | 80 ps at SS and FF | div2 89.7 ps at SS (miss), 58.0 at FF; div4 34.0 and 19.2 | r06, `scripts/check_clocks.tcl` |
-| static IR drop per rail, each SRAM at 3 mW | under 3% | not reported when this was written (r04e: VDD 3.60%) | r06, sign-off `ir` |
-| power at the workload, SS | report | pass | r06, sign-off `power` |
-| routing, DRC, LVS | clean | DRC and LVS pass; routing not reported when this was written; no router violation after the second route (697,150 um) | r06, sign-off `routing`, `drc`, `lvs` |
-| outline | 1.6 by 1, 52% starting utilization, die at most 44,300 um2 | 261.8 by 162.0 um core, 1.60, 51.6%; die 44,259.7 um2; 53% after routing | r06 |
-| signal layers | M1 to M7, a third of M7 reserved evenly | M2 to M7, 33.1% in 43 stripes | r04 (floorplan unchanged) |
-| power mesh | M8 and M9 | M8 and M9 straps, pins on M9 | r04 (floorplan unchanged) |
-| SLVT share | at most 35% of cells | 21.3% of 151,156 cells | r06, `scripts/check_floorplan.tcl` |
-| scan | eight balanced chains, lockup latches, no chain ending on a synchronizer | 8 chains (2,032 x 7, 2,031), 6 lockup latches (2 between clock families), all eight shifted with no error | r06, `scripts/check_floorplan.tcl`, `tests/scan_shift` |
-| planned size | about 50,000 cells, corrected to 140,000 (at most 280,000 in the limits) | pass | r06, sign-off `size` |
-| coverage | 90% of lines and branches | pass (95.8% of lines and 93.6% of branches by the design's own bench) | clean `make ci` of 9732902, sign-off `coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | pass (93.3% of all and 100% of control mutants caught by the design's own bench) | clean `make ci` of 9732902, sign-off `mutants` |
-| control outputs after reset (four-state) | none unknown | 0 of 649 samples | `tests/reset_x` |
-| divided clocks after reset | same phase every time | 596 resets, rise together 1 core cycle after release | `tests/divider_phase` |
+| sustained bank rate | at least 499 MS/s (eight window units, 500 MS/s) | 499.94 MS/s | r07, sign-off `bench` |
+| setup, every mode and corner, extracted, OCV and uncertainty | no violation | pass in `func` and `shift` at SS, TT and FF | r07, sign-off `slack` |
+| hold, every mode and corner | no violation | `func` passes at every corner; `shift` −7.8 ps at SS, −8.1 at TT, −8.4 at FF on 1 to 3 of 33,240 endpoints, AHB inputs into hclk registers (miss; r06 −40.8 ps on 76) | r07, sign-off `slack` |
+| clock slew | 60 ps | not reported when this was written (r06: 63.4 ps at TT on 6 pins) | r07, sign-off `clocks` |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 17 of 19 items pass; slew 0.379 ns at SS on 26 scan-enable pins in `func` and `shift` (miss); the scan ports, the test-mode select and the functional ports pass | r07, sign-off `electrical` |
+| insertion delay at SS, latest register | 350 ps core, 420 ps divided | core 310.1 / 334.2 ps mean / latest, div2 348.0 / 374.1, div4 309.3 / 323.4; FF core 206.1 / 229.4 | r07, `scripts/check_clocks.tcl` |
+| skew per domain | 80 ps | core 63.1 at SS, 50.2 at FF; div2 38.7, div4 23.0, hclk 55.4, link 49.1 at SS | r07, `scripts/check_clocks.tcl` |
+| skew core to divided at crossing registers | 80 ps at SS and FF | div2 55.7 ps at SS, 38.9 at FF (r06: 89.7 at SS); div4 1.4 and 2.7 | r07, `scripts/check_clocks.tcl` |
+| static IR drop per rail, each SRAM at 3 mW | under 3% | not reported when this was written (r04e: VDD 3.60%) | r07, sign-off `ir` |
+| power at the workload, SS | report | not reported when this was written (r06: pass) | r07, sign-off `power` |
+| routing, DRC, LVS | clean | DRC and LVS pass; the routing check had not reported when this was written; no router violation after the second route (699,064 um) | r07, sign-off `routing`, `drc`, `lvs` |
+| outline | 1.6 by 1, 52% starting utilization, die at most 44,300 um2 | 261.8 by 162.0 um core, 1.60, 51.6%; die 266.112 by 166.320 um, 44,259.7 um2; 54% after the ECO | r07 |
+| signal layers | M1 to M7, a third of M7 reserved evenly | M2 to M7, 33.1% in 43 stripes, no strap inside | r07, `scripts/check_floorplan.tcl` |
+| power mesh | M8 and M9 | M8 and M9 straps, pins on M9 | r07, sign-off `grid`, `views/sbc.lef` |
+| SLVT share | at most 35% of cells | 20.7% of 156,197 cells | r07, `scripts/check_floorplan.tcl` |
+| scan | eight balanced chains, lockup latches, no chain ending on a synchronizer | 8 chains (2,032 x 7, 2,031), 6 lockup latches (2 between clock families), all eight shifted with no error in 3,056 cycles | r07, `scripts/check_floorplan.tcl`, `tests/scan_shift` |
+| planned size | about 50,000 cells, corrected to 140,000 (at most 280,000 in the limits) | pass | r07, sign-off `size` |
+| coverage | 90% of lines and branches | pass (95.8% of lines and 93.6% of branches by the design's own bench) | r07, sign-off `coverage` |
+| mutants | 26 of 30 and 14 of 20 caught | pass (30 of 30 and 20 of 20 caught by the design's own bench alone) | r07, sign-off `mutants` |
+| control outputs after reset (four-state) | none unknown | 0 of 649 samples | r07, `tests/reset_x` |
+| divided clocks after reset | same phase every time | 596 resets, rise together 1 core cycle after release, 8 of 8 start phases | r07, `tests/divider_phase` |
+| hand-off views | LEF, Liberty per mode and corner, GDS, netlists, SPEF, SDC | built and read back; Liberty within 0.36 ps of the flat layout | r07, `make views` |
 
 ## Building and testing
 
@@ -58,9 +69,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks the reference model and its case files, runs the sign-off command on the sources (`signoff run signoff/sbc.toml --only lock,design,bench,mutants,coverage`), the divider phase and four-state reset simulations, the flow through global placement and scan stitching with its own checks, `signoff run --early` on the placed database, and the floorplan and scan script. The parts run side by side (`make -j 5`), since the function checks and the layout part are independent; the layout part, with placement at 35 minutes, bounds the time, and synthesis takes about 6. CI took 85 minutes at the last landing with the parts in series, against the 20 minutes that CI aims at. With the parts side by side, a clean checkout of commit 9732902 ran `.ci/run` with an empty HOME in 64 minutes beside a 12-thread routing run on this machine, and failed at its end on the early constrained check and the floorplan script, both mended in commit e2aa175 (`runs/r06-closure.rst`); the function checks took 30 minutes of it. An unloaded run of the current commit has not been timed, so CI stays open.
+It checks the reference model and its case files, runs the sign-off command on the sources (`signoff run signoff/sbc.toml --only lock,design,bench,coverage,mutants`), the divider phase and four-state reset simulations, the flow through global placement and scan stitching with its own checks, `signoff run --early` on the placed database, and the floorplan and scan script. The parts run side by side (`make -j 5`). A clean clone of commit 92f7b8b ran `.ci/run` with an empty HOME in 4,022 s (67 minutes) and passed, beside r07's placement, stitching and tree stages at 4 threads on this machine (`runs/r07-closure.rst`). The function checks bound it now, the mutants at 3,580 s, since the main bench's reset_phase run goes on into test mode; the layout part took about 55 minutes. The aim of 20 minutes is not met, and no way to meet it has been tried in this run.
 
-`make place`, `make cts`, `make route`, `make eco` and `make finish` build the layout stage by stage under `build/sbc/`, each from the previous stage's saved database, and a stage is redone when its inputs' content changes. The ECO stage plans the tree trims on the routed layout in a session for each mode, repairs hold in `func` and then in `shift` at FF, and routes the block again; `make finish` fills it and writes the final database, DEF and GDS. `make signoff` rebuilds everything from a clean checkout to GDS, runs the whole sign-off with `--record`, and then `make own-checks`: the floorplan and clock scripts on the final database at SS and FF, the scan shift simulation, and the four-state reset and divider phase simulations. From a clean checkout of commit f52322b on this machine it took 304 minutes with `SIGNOFF_J=8`: 3 hours to the GDS (placement 35 minutes, routing 57 and the ECO 54 at 12 threads), the sign-off run 112 minutes, the own checks about 15 (`runs/r04e-eco-signoff.rst`). In run r06 (`make route`, then `make finish`, from r05's placement) the scan stitching took 7 minutes, the tree 10, hold repair in both modes 6, routing 60 at 12 threads, the ECO stage 72 (its plans 7, func repair 6, shift repair and the new route 59) and the finish 13.
+`make place`, `make cts`, `make route`, `make eco` and `make finish` build the layout stage by stage under `build/sbc/`, each from the previous stage's saved database, and a stage is redone when its inputs' content changes. The ECO stage plans the tree trims on the routed layout in a session for each mode, repairs hold in `func` and then in `shift` at FF to a 15 ps margin, and routes the block again; `make finish` fills it and writes the final database, DEF and GDS. `make views` builds the hand-off views from the final database and reads them back (`make check-views`; `make check-views-damaged` shows the read-back failing on damaged copies). `make signoff` rebuilds everything from a clean checkout to the views, runs the whole sign-off with `--record`, then `make own-checks` (the floorplan and clock scripts on the final database at SS and FF, the scan shift simulation, and the four-state reset and divider phase simulations) and `make check-views`. In run r07, `make finish` took 233 minutes from an empty build folder (placement 41, routing 64 and the ECO 80 at 12 threads), the views 10 at `make -j 8`, the function checks of the sign-off command 64 at `-j 3` beside the layout, and the own checks about 20.
 
 Tools the project needs, all used where they are installed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU Make, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (its LEF, Liberty and GDS are read in place and never copied).
 
@@ -78,3 +89,4 @@ Tools the project needs, all used where they are installed: the machine's `signo
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs, run records and the layout picture |
+| `views/` | the committed hand-off views (LEF, Liberty), generated by `flow/views.tcl` |
