@@ -255,7 +255,7 @@ Function runs of the sign-off command:
      - ``r07-closure.rst``
    * - sbc (r07)
      - every other check on the final layout of run r07, ``--record``
-     - stopped at the session's end: 13 pass; slack (shift hold −8.4 ps) and electrical (scan-enable slew) open; clocks, routing, ir, power, macros, sdc, constrained, exceptions, levels, goals and record unreported
+     - stopped at the session's end: 15 pass; slack (shift hold −8.4 ps) and electrical (scan-enable slew) open; clocks, routing, ir, sdc, constrained, exceptions, levels, goals and record unreported
      - ``r07-closure.rst``
    * - release (r07)
      - ``--release``, every check

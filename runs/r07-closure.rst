@@ -143,7 +143,7 @@ The sign-off command ran in two parts, both with ``--record``: the function chec
    * - rebuilt
      - pass, 5 of 5: the committed LEF and Liberty equal the built ones
      - (no views)
-   * - size, structure, grid, equiv, crossings, placement, lvs, gatesim, drc, rtl, parasitics, corners
+   * - size, structure, grid, equiv, crossings, placement, lvs, gatesim, drc, rtl, parasitics, corners, power, macros
      - pass
      - pass
    * - slack
@@ -152,7 +152,7 @@ The sign-off command ran in two parts, both with ``--record``: the function chec
    * - electrical
      - open, 17 of 19: slew at SS in func and shift on 26 scan-enable pins, worst 0.379 ns at the divider flip-flops' SE against 0.32; the scan ports now pass
      - 0.964 ns at the chains' first scan inputs; 12 scan ports without a buffer
-   * - clocks, routing, ir, power, macros, sdc, constrained, exceptions, levels, goals, record
+   * - clocks, routing, ir, sdc, constrained, exceptions, levels, goals, record
      - not reported when this record was written; the session's end stops the runs
      - clocks 63.4 ps at TT; the rest unreported
 

@@ -10,7 +10,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The block is not signed off. The RTL is frozen at commit dd3a2b4. The figures below come from run r07 (`runs/r07-closure.rst`): `make finish` of commit d0f7024 (the flow of commit 4d44a4f) from an empty build folder, synthesis to a filled GDS with no router violation, then `make views` and the views committed in commit 1839fa4. The sign-off command ran on it in two parts, both with `--record`: the function checks (`lock,design,bench,coverage,mutants`) and every other check; the project's own checks and the views' read-back ran beside them. `make signoff` runs the same steps in one command; it was not run as one command here, so that the function checks could run during the layout. When this file was written, the layout part had passed rebuilt, size, structure, grid, equivalence, crossings, placement, LVS, gate-level simulation, DRC, RTL match, parasitics and corners, and found open items in slack (hold in `shift` only) and electrical (scan-enable slew); clocks, routing, ir, power, macros, sdc, constrained, exceptions, levels, goals and record had not reported, and the session's end stops the run. The function part passed lock, design, bench, coverage and mutants. Each open item, its figure and its cause are in `signoff/pending` and `runs/r07-closure.rst`. `runs/signoff.csv` still holds run r04e's layout figures, since the layout part had not reached its record step.
+The block is not signed off. The RTL is frozen at commit dd3a2b4. The figures below come from run r07 (`runs/r07-closure.rst`): `make finish` of commit d0f7024 (the flow of commit 4d44a4f) from an empty build folder, synthesis to a filled GDS with no router violation, then `make views` and the views committed in commit 1839fa4. The sign-off command ran on it in two parts, both with `--record`: the function checks (`lock,design,bench,coverage,mutants`) and every other check; the project's own checks and the views' read-back ran beside them. `make signoff` runs the same steps in one command; it was not run as one command here, so that the function checks could run during the layout. When this file was written, the layout part had passed rebuilt, size, structure, grid, equivalence, crossings, placement, LVS, gate-level simulation, DRC, RTL match, parasitics, corners, power and macros, and found open items in slack (hold in `shift` only) and electrical (scan-enable slew); clocks, routing, ir, sdc, constrained, exceptions, levels, goals and record had not reported, and the session's end stops the run. The function part passed lock, design, bench, coverage and mutants. Each open item, its figure and its cause are in `signoff/pending` and `runs/r07-closure.rst`. `runs/signoff.csv` still holds run r04e's layout figures, since the layout part had not reached its record step.
 
 | Closed | Open |
 |---|---|
@@ -20,7 +20,7 @@ The block is not signed off. The RTL is frozen at commit dd3a2b4. The figures be
 | testbench: 12 runs pass, bank rate 499.94 MS/s; the main bench catches every mutant, the core test mux and div2 shift delay ones included | `make signoff` as one command from a clean checkout of the current commit, and SIGNOFF PASS |
 | coverage 95.8% and 93.6%, mutants 30 of 30 and 20 of 20 by the design's own bench | the release run of the sign-off command, stopped unfinished at the session's end |
 | setup in `func` and `shift` and hold in `func` at every corner (r07, sign-off `slack`) | CI time: 67 minutes from a clean checkout (aim 20), bounded by the mutants |
-| gate-level simulation, equivalence, RTL match, structure, crossings, DRC, LVS, grid, placement, corners, parasitics and rebuilt in run r07 | |
+| gate-level simulation, equivalence, RTL match, structure, crossings, DRC, LVS, grid, placement, corners, parasitics, power, macros and rebuilt in run r07 | |
 | core_clk insertion at SS at its latest register (334.2 ps against 350), divided trees (374.1 and 323.4 against 420), skew in each domain at SS and FF, core to div2 skew at the crossing registers (55.7 ps at SS, 38.9 at FF; r06: 89.7) | |
 | eight scan chains of 2,031 or 2,032 flip-flops, shift simulation through all eight, four-state reset and divider phase simulations; room in front of every SRAM's pins | |
 | hand-off views built by `make views`, read back, committed LEF and Liberty held equal by the sign-off command | |
@@ -29,9 +29,9 @@ The block is not signed off. The RTL is frozen at commit dd3a2b4. The figures be
 
 Release 1.0 is the commit that adds this section, with the layout, views and figures of run r07 (`runs/r07-closure.rst`; views committed in commit 1839fa4). **It is not signed off**: it is built from the best routed database, r07's, and the release run of the sign-off command (`signoff run signoff/sbc.toml --release`) was started beside the layout part and stopped unfinished when the session ended; it had passed lock, rebuilt, size, structure, design, equivalence, LVS, bench, grid, crossings, coverage and gate-level simulation. A release needs every check to pass with nothing open, so with the items below open it cannot pass.
 
-- Signed off by the sign-off command on r07: no whole run has given SIGNOFF PASS; the checks that passed on r07 are lock, design, bench, coverage and mutants (function part), and rebuilt, size, structure, grid, equivalence, crossings, placement, LVS, gate-level simulation, DRC, RTL match, parasitics and corners (layout part, as far as it had reported).
+- Signed off by the sign-off command on r07: no whole run has given SIGNOFF PASS; the checks that passed on r07 are lock, design, bench, coverage and mutants (function part), and rebuilt, size, structure, grid, equivalence, crossings, placement, LVS, gate-level simulation, DRC, RTL match, parasitics and corners (layout part, as far as it had reported), and power and macros.
 - Met by the project's own checks on r07's final layout: insertion delay at SS at the latest register (core_clk 334.2 ps against 350, div2_clk 374.1 and div4_clk 323.4 against 420), skew within 80 ps in every domain at SS and FF, core to divided skew at the crossing registers (55.7 ps at SS and 38.9 at FF for div2, 1.4 and 2.7 for div4), utilization, SLVT share, the M7 reservation, the room in front of each SRAM's pins, eight balanced chains shifted with no error, the four-state reset and the divider phase simulations.
-- Open, with the best figure and its cause: hold in `shift` (−8.4 ps at FF on 3 endpoints, AHB inputs into hclk registers; the flow's repair and the command's reading differ by 23 ps, not yet traced); scan-enable slew at SS (0.379 ns against 0.32 on 26 pins; no stage after stitching repairs the enable); clock slew at TT, IR drop, routing, power, macros, sdc, constrained, exceptions, levels, goals and record not reported on r07 when this was written (r06: clock slew 63.4 ps; r04e: VDD drop 3.60%); CI at 67 minutes against 20.
+- Open, with the best figure and its cause: hold in `shift` (−8.4 ps at FF on 3 endpoints, AHB inputs into hclk registers; the flow's repair and the command's reading differ by 23 ps, not yet traced); scan-enable slew at SS (0.379 ns against 0.32 on 26 pins; no stage after stitching repairs the enable); clock slew at TT, IR drop, routing, sdc, constrained, exceptions, levels, goals and record not reported on r07 when this was written (r06: clock slew 63.4 ps; r04e: VDD drop 3.60%); CI at 67 minutes against 20.
 - Views delivered, built by `make views` from r07's final layout into `build/sbc/views/`: the GDS (`sbc.gds`), the LEF abstract (`sbc.lef`, M7 reserved stripes open, VDD and VSS on M8 and M9), Liberty for `func` and `shift` at SS and FF (`sbc_func_ss.lib`, `sbc_func_ff.lib`, `sbc_shift_ss.lib`, `sbc_shift_ff.lib`), the netlist without and with supply pins (`sbc.v`, `sbc_power.v`), SPEF at SS, TT and FF, and the SDC of each mode. The LEF and the Liberty files are committed under `views/`. `make check-views` read every view back with no failure, each Liberty model within 0.36 ps of the flat layout's slack on its worst port paths (tolerance 2 ps), and `tests/views_damaged` shows it failing on a damaged LEF, GDS and Liberty model. How to use them is in `doc/integration.rst`.
 
 ## Targets and results
@@ -49,7 +49,7 @@ Figures come from run r07 on the RTL of commit dd3a2b4 (`runs/r07-closure.rst`):
 | skew per domain | 80 ps | core 63.1 at SS, 50.2 at FF; div2 38.7, div4 23.0, hclk 55.4, link 49.1 at SS | r07, `scripts/check_clocks.tcl` |
 | skew core to divided at crossing registers | 80 ps at SS and FF | div2 55.7 ps at SS, 38.9 at FF (r06: 89.7 at SS); div4 1.4 and 2.7 | r07, `scripts/check_clocks.tcl` |
 | static IR drop per rail, each SRAM at 3 mW | under 3% | not reported when this was written (r04e: VDD 3.60%) | r07, sign-off `ir` |
-| power at the workload, SS | report | not reported when this was written (r06: pass) | r07, sign-off `power` |
+| power at the workload, SS | report | pass | r07, sign-off `power` |
 | routing, DRC, LVS | clean | DRC and LVS pass; the routing check had not reported when this was written; no router violation after the second route (699,064 um) | r07, sign-off `routing`, `drc`, `lvs` |
 | outline | 1.6 by 1, 52% starting utilization, die at most 44,300 um2 | 261.8 by 162.0 um core, 1.60, 51.6%; die 266.112 by 166.320 um, 44,259.7 um2; 54% after the ECO | r07 |
 | signal layers | M1 to M7, a third of M7 reserved evenly | M2 to M7, 33.1% in 43 stripes, no strap inside | r07, `scripts/check_floorplan.tcl` |
