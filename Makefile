@@ -18,6 +18,8 @@ ECO_THREADS ?= 12
 LOGS := $(BUILD_DIR)/logs
 SETUP := flow/setup.tcl
 SIGNOFF_J ?= 4
+# the function checks in CI: the mutants bound CI at -j 4 (3,580 s of 4,022 in run r07's CI)
+CI_FUNCTION_J ?= 8
 
 # A stage is redone when the content of its inputs changes, not their dates: a checkout
 # laid anew has new dates while build/ keeps its databases. Each stage's stamp holds the
@@ -38,9 +40,10 @@ $(BUILD_DIR)/cts.inputs: flow/cts.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FOR
 $(BUILD_DIR)/hold.inputs: flow/hold.tcl flow/shift_hold.tcl flow/sessions.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/route.inputs: flow/route.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/eco.inputs: flow/eco.tcl flow/eco_plan.tcl flow/eco_route.tcl flow/trims.tcl flow/sessions.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
+$(BUILD_DIR)/eco_fix.inputs: flow/eco_fix_extract.tcl flow/eco_fix.tcl flow/eco_fix_route.tcl flow/eco_fix_report.tcl flow/sessions.tcl $(SETUP) $(SDC_FILE) $(SHIFT_SDC_FILE) FORCE ; $(stamp)
 $(BUILD_DIR)/final.inputs: flow/finish.tcl $(SETUP) $(SDC_FILE) FORCE ; $(stamp)
 
-.PHONY: all synth floorplan pdn place scan cts hold route finish ci ci-model ci-sims ci-function ci-place ci-early picture signoff own-checks eco clean
+.PHONY: all synth floorplan pdn place scan cts hold route eco_fix finish ci ci-model ci-sims ci-function ci-place ci-early picture signoff own-checks eco clean
 
 all: finish
 
@@ -53,6 +56,7 @@ cts: $(BUILD_DIR)/cts.odb
 hold: $(BUILD_DIR)/hold.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+eco_fix: $(BUILD_DIR)/eco_fix.odb
 finish: $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
@@ -101,7 +105,20 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs $(BUILD_DIR)/route.odb
 	FLOW_THREADS=$(ECO_THREADS) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco_route.tcl 2>&1 | tee $(LOGS)/eco_route.log > /dev/null
 	@grep -E "^(worst|tns|eco_route|Design area)|Number of violations" $(LOGS)/eco_route.log | tail -20 || true
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/eco.odb
+# the last repairs on the ECO's routed layout, routed incrementally, then each mode at each corner read back as
+# sign-off reads it, four sessions side by side
+$(BUILD_DIR)/eco_fix.odb: $(BUILD_DIR)/eco_fix.inputs $(BUILD_DIR)/eco.odb
+	$(OPENROAD) flow/eco_fix_extract.tcl > $(LOGS)/eco_fix_extract.log 2>&1
+	FLOW_THREADS=$(ECO_THREADS) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/eco_fix.log > /dev/null
+	@grep -E "^eco_fix" $(LOGS)/eco_fix.log | tail -40 || true
+	FLOW_THREADS=$(ECO_THREADS) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/eco_fix_route.tcl 2>&1 | tee $(LOGS)/eco_fix_route.log > /dev/null
+	@grep -E "^eco_fix|Number of violations" $(LOGS)/eco_fix_route.log | tail -10 || true
+	for mode in func shift; do for corner in ss ff; do \
+		REPORT_MODE=$$mode REPORT_CORNER=$$corner $(OPENROAD) flow/eco_fix_report.tcl > $(LOGS)/eco_fix_$${mode}_$$corner.log 2>&1 & \
+	done; done; status=0; for job in 1 2 3 4; do wait -n || status=1; done; exit $$status
+	@cat $(LOGS)/eco_fix_*_*.log | grep "^eco_fix" || true
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/eco_fix.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log > /dev/null
 	@grep -E "^(clock|worst|tns|latency|Design area)|^\[(ERROR|WARNING)\]|PSM-0" $(LOGS)/finish.log || true
 
@@ -125,7 +142,7 @@ ci-sims:
 	tests/reset_x/run.sh build/reset_x
 
 ci-function:
-	signoff run signoff/sbc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_J)
+	signoff run signoff/sbc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_FUNCTION_J)
 
 ci-early: $(BUILD_DIR)/scan.odb
 	signoff run signoff/sbc.toml --early $(BUILD_DIR)/scan.odb --out build/signoff/ci-early -j $(SIGNOFF_J)

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The node carries four copies of ``sbc``, one per return leg. Each copy is a flat hard block with its own clocks, resets, stream port and AHB-Lite slave. The ports and registers are given in :doc:`interface`, and the design in :doc:`specification`. The figures in these notes come from run r07 (``runs/r07-closure.rst``) unless a line names another run.
+The node carries four copies of ``sbc``, one per return leg. Each copy is a flat hard block with its own clocks, resets, stream port and AHB-Lite slave. The ports and registers are given in :doc:`interface`, and the design in :doc:`specification`. The figures in these notes come from run r07 (``runs/r07-closure.rst``) unless a line names another run. The committed views are run r08's (``runs/r08-eco-fix.rst``), which is r07's routed layout after the ``eco_fix`` stage: its clock trees are r07's but for two crossing-leaf buffers, and every net was routed again from the same guides, so r07's insertion figures below stand for it until r08's own checks are recorded.
 
 Views
 -----
@@ -130,4 +130,4 @@ Signals use M2 to M7. A third of the M7 tracks are left to the node's buses: 43 
 Open items
 ----------
 
-The block's sign-off status, with each open item, its figure and its cause, is in the README. An integrator should note in particular that the block is not signed off; that hold in ``shift`` misses by up to 8.4 ps on AHB inputs into hclk registers, so the node's scan timing of those inputs should keep at least 10 ps of extra hold margin until it is closed; that the scan-enable pins inside the block see up to 0.379 ns of slew at SS against 0.32; and that the static drop of run r07 is not yet reported.
+The block's sign-off status, with each open item, its figure and its cause, is in the README. An integrator should note in particular that the block is not signed off: the sign-off command's last whole reading is of r07, where hold in ``shift`` missed by up to 8.4 ps on AHB inputs into hclk registers, the scan-enable pins saw up to 0.379 ns of slew at SS against 0.32 and clock slew at TT reached 64.3 ps against 60. r08 repairs all three in the flow's reading (shift hold +5.9 ps at FF, scan-enable slew 244 ps, clock slew 46.3 ps), which the command has not yet confirmed; until it has, the node's scan timing of the AHB inputs should keep at least 10 ps of extra hold margin. The static drop on r07 is 1.98% on VDD and 2.05% on VSS against 3%.

@@ -2,7 +2,7 @@ set corners {ss ff}
 source [file dirname [info script]]/setup.tcl
 
 set ::clock_tree_built 1
-load_stage eco
+load_stage eco_fix
 set_propagated_clock [all_clocks]
 
 # fillers of each vt, since the placer keeps implants apart; no decap, whose metal can break spacing to the routed wires

@@ -209,6 +209,16 @@ Layout runs in order. Times are at SS after the stage named, with 5% OCV, 10% on
      - ``r07-closure.rst``
 
 Function runs of the sign-off command:
+   * - r08
+     - same
+     - r07's routed database through ``make eco_fix`` (crossing-leaf buffers, scan-enable leaves, shift hold repair at SS and FF to 10 ps, every net routed again from its guides), finish
+     - +31.5 (flow, SS alone)
+     - 0
+     - shift +5.9, func +9.9 (flow, FF alone; 57 buffers in shift)
+     - —
+     - 0
+     - 22,965 at 54%
+     - ``r08-eco-fix.rst``
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +271,11 @@ Function runs of the sign-off command:
      - ``--release``, every check
      - stopped at the session's end after 12 passes
      - ``r07-closure.rst``
+   * - rest (r07)
+     - clocks, routing, ir, sdc, constrained, exceptions, levels, goals, on the final layout of run r07
+     - routing, sdc, constrained, exceptions pass; ir passes its figure (1.98% and 2.05%) and failed on the stale pending row; clocks open (slew 64.3 ps at TT); goals error in a run of some checks
+     - ``r07-closure.rst``
+   * - sbc (r08)
+     - every check, ``--record``, on the final layout of run r08
+     - started; not reported when this table was written
+     - ``r08-eco-fix.rst``

@@ -1,5 +1,5 @@
 Closure run: crossing registers at the tree stage, sessions on real arrivals, 15 ps hold margin (r07)
-===================================================================================================
+=====================================================================================================
 
 The RTL of commit dd3a2b4 through the flow of commit 4d44a4f, built by ``make finish`` from an empty build folder (``build/sbc``) on this machine, synthesis to the filled GDS, with nothing carried over from an earlier run. Commits after 4d44a4f up to the one that records this run change the bench, the views and the documents, not the flow. The tree, hold and ECO sessions ran at 4 threads, routing and the ECO's route at 12. An earlier build of the same flow, seeded from r06's placement in another build folder, was lost with its machine before its ECO route ended; the figures it had printed at the tree, hold, route and ECO plan stages are the same as those below.
 
@@ -163,3 +163,13 @@ The scan-enable slew: each mode's case analysis holds ``scan_en`` constant after
 The release run had passed lock, rebuilt, size, structure, design, equivalence, LVS, bench, grid, crossings, coverage and gate-level simulation when this record was written, and was stopped unfinished with the session. A release needs every check to pass with nothing open, so with slack and electrical open it cannot pass on this layout.
 
 ``runs/signoff.csv`` still holds run r04e's layout figures: the function part's ``--record`` rewrote the bench figure with the same value (499.94), and the layout part had not reached its record step.
+
+The remaining checks, run in the next session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks that had not reported were run on the same final layout with ``--only clocks,routing,ir,sdc,constrained,exceptions,levels,goals`` (``build/signoff/rest``, ``-j 6``, 1 hour 55 minutes, without ``--record``):
+
+- exceptions, constrained, sdc and routing pass; levels is not applicable (no hardened block).
+- ir: the drop is 1.98% on VDD and 2.05% on VSS against 3%; the check failed only because the pending row ``sbc:ir`` (r04e's 3.60%) had nothing left to cover, and the row is removed.
+- clocks: open, 14 of 16 items; clock slew at TT 64.3 ps against 60 on 22 register clock pins in ``func`` and ``shift``, worst ``u_window.next_mask[3]$_DFFE_PP_/CLK``. All 22 sit on one leaf driven by a crossing-register buffer (``clock_crossing_1010245``, BUFx2, 22 registers); see ``r08-eco-fix.rst``.
+- goals: error, since a run of some checks measures neither ``bench_bank_msps`` nor ``die_area_um2``; it is judged only in a whole run.
