@@ -68,6 +68,6 @@ The full detailed route took about 4 ps from the shift repair's +10.2 ps at FF; 
 Sign-off
 --------
 
-The pending list was emptied for r08: the row ``sbc:ir`` because r07's run read 1.98% and 2.05% against 3% and failed only on the row itself, and the rows ``sbc:slack``, ``sbc:electrical`` and ``sbc:clocks`` because the flow's readings above meet their limits. The sign-off command's whole run on r08 (``signoff run signoff/sbc.toml --record --out build/signoff/sbc -j 10``) was started once the views were built and copied under ``views/``, with ``make own-checks`` and ``make check-views`` beside it. None of them had reported when this record was written, so r08 is not signed off, and any class that the command still finds open fails that run rather than showing as open.
+The pending list was emptied for r08: the row ``sbc:ir`` because r07's run read 1.98% and 2.05% against 3% and failed only on the row itself, and the rows ``sbc:slack``, ``sbc:electrical`` and ``sbc:clocks`` because the flow's readings above meet their limits. The sign-off command's whole run on r08 (``signoff run signoff/sbc.toml --record --out build/signoff/sbc -j 10``) was started once the views were built and copied under ``views/``, with ``make own-checks`` and ``make check-views`` beside it. The layout picture ``runs/r08-final.png`` is ``make picture`` of r08's final layout. The own checks and the read-back passed: ``scripts/check_clocks.tcl`` at SS gives core_clk 310.1 / 334.4 ps (mean / latest; r07 310.1 / 334.2), div2 349.5 / 377.1, div4 310.1 / 324.0, skew 63.9, 40.1 and 22.7 ps, core to div2 at the crossing registers 57.4 ps (r07 55.7) and to div4 0.8; at FF core 206.3 / 230.2, crossings 40.4 and 1.1 ps; the floorplan script met every target (SLVT 20.7% of 156,255 cells); the scan shift, four-state reset and divider phase simulations passed; and each Liberty model came within 0.35 ps of the flat layout. The command had passed lock, rebuilt, size, design, structure and equivalence when this record was written, and had not reported the rest, so r08 is not signed off, and any class that the command still finds open fails that run rather than showing as open.
 
 Not done in this run: ``make signoff`` from a clean checkout (about seven hours from an empty build folder), and the release run on r08.

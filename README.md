@@ -2,9 +2,9 @@
 
 Hailsham-SBC is the return-band sub-band compressor of a cable digital-return node. It takes 12-bit converter samples of one 5 to 204 MHz return leg at 409.6 MS/s, splits them into 32 bands of 6.4 MHz with a 512-tap polyphase filter bank, codes a 2.2 dB-step scale factor per band, drops the bands that the carrier map marks empty, quantizes the rest from a pooled bit budget steered by the output buffer's fill, and packs sync-word frames onto a 32-bit AXI4-Stream port. An AHB-Lite slave gives the registers, the carrier map and the prototype filter. The block is one flat level, `sbc`, in ASAP7: a 1.0 GHz core clock with on-block 2:1 and 4:1 clocks, an asynchronous 312.5 MHz stream clock and a 200 MHz AHB clock, and nine SRAMs.
 
-![Final layout of run r07](runs/r07-final.png)
+![Final layout of run r08](runs/r08-final.png)
 
-*Cells of the final layout of run r07 (`runs/r07-closure.rst`) by unit, drawn by `make picture` without filler, tap and decap cells: SRAMs near black, capture and history grey, window red, transform salmon, scale light blue, allocation blue, quantizer dark blue, packer green, stream dark green, AHB registers purple, clock unit black. A cell whose name gives no unit (synthesis numbers most gates, and the tree and repair name their buffers by kind) takes the unit of most of its neighbours on signal nets; the few left are light grey. The M7 reservation shows as pale blue stripes where no cell covers it.*
+*Cells of the final layout of run r08 (`runs/r08-eco-fix.rst`) by unit, drawn by `make picture` without filler, tap and decap cells: SRAMs near black, capture and history grey, window red, transform salmon, scale light blue, allocation blue, quantizer dark blue, packer green, stream dark green, AHB registers purple, clock unit black. A cell whose name gives no unit (synthesis numbers most gates, and the tree and repair name their buffers by kind) takes the unit of most of its neighbours on signal nets; the few left are light grey. The M7 reservation shows as pale blue stripes where no cell covers it.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), integration is described in [doc/integration.rst](doc/integration.rst), and the plan's review is [doc/design_review.rst](doc/design_review.rst).
 
@@ -21,18 +21,18 @@ The block is not signed off. The RTL is frozen at commit dd3a2b4. The layout is 
 | coverage 95.8% and 93.6%, mutants 30 of 30 and 20 of 20 by the design's own bench | |
 | on r07, by the sign-off command: setup in both modes and func hold at every corner; gate-level simulation, equivalence, RTL match, structure, crossings, DRC, LVS, grid, placement, corners, parasitics, power, macros, rebuilt, routing, sdc, constrained, exceptions, and IR drop (1.98% VDD, 2.05% VSS) | |
 | on r08, by the flow's report (not yet by the command): shift hold (+5.9 ps at FF), scan-enable slew (244 ps at SS), clock slew at TT (46.3 ps, a diagnostic reading) | |
-| core_clk insertion at SS at its latest register, divided trees, skew in each domain, core to div2 skew at the crossing registers (r07's figures below; r08's own checks are in `runs/r08-eco-fix.rst` if they reported) | |
+| on r08, by the project's own checks: core_clk insertion at SS at its latest register 334.4 ps (350), div2 377.1 and div4 324.0 (420), skew in each domain at SS and FF (core 63.9 at SS), core to div2 skew at the crossing registers 57.4 ps at SS and 40.4 at FF (80) | |
 | eight scan chains of 2,031 or 2,032 flip-flops, shift simulation through all eight, four-state reset and divider phase simulations; room in front of every SRAM's pins | |
-| hand-off views built by `make views` from r08's final layout, committed LEF and Liberty | |
+| hand-off views built by `make views` from r08's final layout, committed LEF and Liberty, read back by `make check-views` (Liberty within 0.35 ps of the flat layout) | |
 
 ## Release 1.0
 
 Release 1.0 was declared with run r07's layout and views (commit d292d64), and **is not signed off**. The views committed now are r08's, built by `make views` from r08's final layout; the release run of the sign-off command (`signoff run signoff/sbc.toml --release`) has not been run on r08, and on r07 it was stopped unfinished after 12 passes. A release needs every check to pass with nothing open.
 
 - Signed off by the sign-off command: no whole run has given SIGNOFF PASS. On r07 every check passed except slack (shift hold), electrical (scan-enable slew) and clocks (slew at TT); the function checks (lock, design, bench, coverage, mutants) passed.
-- Met by the project's own checks on r07's final layout: insertion delay at SS at the latest register (core_clk 334.2 ps against 350, div2_clk 374.1 and div4_clk 323.4 against 420), skew within 80 ps in every domain at SS and FF, core to divided skew at the crossing registers (55.7 ps at SS and 38.9 at FF for div2), utilization, SLVT share, the M7 reservation, the room in front of each SRAM's pins, eight balanced chains shifted with no error, the four-state reset and the divider phase simulations.
+- Met by the project's own checks on r08's final layout (`make own-checks`): insertion delay at SS at the latest register (core_clk 334.4 ps against 350, div2_clk 377.1 and div4_clk 324.0 against 420), skew within 80 ps in every domain at SS and FF, core to divided skew at the crossing registers (57.4 ps at SS and 40.4 at FF for div2, 0.8 and 1.1 for div4), SLVT share 20.7% of 156,255 cells, utilization, SLVT share, the M7 reservation, the room in front of each SRAM's pins, eight balanced chains shifted with no error, the four-state reset and the divider phase simulations.
 - Open, with the best figure and its cause: the command's reading of r08 (its three classes read +5.9 ps, 244 ps and 46.3 ps in the flow); `make signoff` from a clean checkout; CI at 71 minutes against 20, bounded by placement at 4 threads (45 minutes).
-- Views delivered, built by `make views` from r08's final layout into `build/sbc/views/`: the GDS (`sbc.gds`), the LEF abstract (`sbc.lef`, M7 reserved stripes open, VDD and VSS on M8 and M9), Liberty for `func` and `shift` at SS and FF (`sbc_func_ss.lib`, `sbc_func_ff.lib`, `sbc_shift_ss.lib`, `sbc_shift_ff.lib`), the netlist without and with supply pins (`sbc.v`, `sbc_power.v`), SPEF at SS, TT and FF, and the SDC of each mode. The LEF and the Liberty files are committed under `views/`. On r07's views, `make check-views` read every view back with no failure, each Liberty model within 0.36 ps of the flat layout's slack on its worst port paths (tolerance 2 ps), and `tests/views_damaged` shows it failing on a damaged LEF, GDS and Liberty model. How to use them is in `doc/integration.rst`.
+- Views delivered, built by `make views` from r08's final layout into `build/sbc/views/`: the GDS (`sbc.gds`), the LEF abstract (`sbc.lef`, M7 reserved stripes open, VDD and VSS on M8 and M9), Liberty for `func` and `shift` at SS and FF (`sbc_func_ss.lib`, `sbc_func_ff.lib`, `sbc_shift_ss.lib`, `sbc_shift_ff.lib`), the netlist without and with supply pins (`sbc.v`, `sbc_power.v`), SPEF at SS, TT and FF, and the SDC of each mode. The LEF and the Liberty files are committed under `views/`. On r08's views, `make check-views` read every view back with no failure, each Liberty model within 0.35 ps (r07: 0.36) of the flat layout's slack on its worst port paths (tolerance 2 ps), and `tests/views_damaged` shows it failing on a damaged LEF, GDS and Liberty model. How to use them is in `doc/integration.rst`.
 
 ## Targets and results
 
