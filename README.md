@@ -18,9 +18,8 @@ The block is not signed off. The RTL is frozen at commit dd3a2b4. The layout is 
 | bit-exact reference model and case files | `make signoff` as one command from a clean checkout: not run (about seven hours on this machine) |
 | RTL of every unit, nine SRAMs behind wrappers | the release run of the sign-off command: not run on r08 |
 | testbench: 12 runs pass, bank rate 499.94 MS/s; the main bench catches every mutant, the core test mux and div2 shift delay ones included | CI time: 71 minutes from a clean checkout (aim 20), bounded by placement |
-| coverage 95.8% and 93.6%, mutants 30 of 30 and 20 of 20 by the design's own bench | |
+| coverage 95.8% and 93.6%, mutants 30 of 30 and 20 of 20 by the design's own bench | shift hold, scan-enable slew and clock slew at TT, open on r07 in the command's reading: r08 meets them in the flow's reading (shift hold +5.9 ps at FF, scan-enable slew 244 ps at SS, clock slew 46.3 ps at TT, the last a diagnostic session), which the command has not yet confirmed |
 | on r07, by the sign-off command: setup in both modes and func hold at every corner; gate-level simulation, equivalence, RTL match, structure, crossings, DRC, LVS, grid, placement, corners, parasitics, power, macros, rebuilt, routing, sdc, constrained, exceptions, and IR drop (1.98% VDD, 2.05% VSS) | |
-| on r08, by the flow's report (not yet by the command): shift hold (+5.9 ps at FF), scan-enable slew (244 ps at SS), clock slew at TT (46.3 ps, a diagnostic reading) | |
 | on r08, by the project's own checks: core_clk insertion at SS at its latest register 334.4 ps (350), div2 377.1 and div4 324.0 (420), skew in each domain at SS and FF (core 63.9 at SS), core to div2 skew at the crossing registers 57.4 ps at SS and 40.4 at FF (80) | |
 | eight scan chains of 2,031 or 2,032 flip-flops, shift simulation through all eight, four-state reset and divider phase simulations; room in front of every SRAM's pins | |
 | hand-off views built by `make views` from r08's final layout, committed LEF and Liberty, read back by `make check-views` (Liberty within 0.35 ps of the flat layout) | |
