@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The node carries four copies of ``sbc``, one per return leg. Each copy is a flat hard block with its own clocks, resets, stream port and AHB-Lite slave. The ports and registers are given in :doc:`interface`, and the design in :doc:`specification`. The figures in these notes come from run r07 (``runs/r07-closure.rst``) unless a line names another run. The committed views are run r08's (``runs/r08-eco-fix.rst``), which is r07's routed layout after the ``eco_fix`` stage: its clock trees are r07's but for two crossing-leaf buffers, and every net was routed again from the same guides, so r07's insertion figures below stand for it until r08's own checks are recorded.
+The node carries four copies of ``sbc``, one per return leg. Each copy is a flat hard block with its own clocks, resets, stream port and AHB-Lite slave. The ports and registers are given in :doc:`interface`, and the design in :doc:`specification`. The figures in these notes come from run r08 (``runs/r08-eco-fix.rst``), the layout that the sign-off command signed off (SIGNOFF PASS, ``runs/r08-signoff.txt``), and from the project's own checks on its final layout, unless a line names another run. The committed views are r08's.
 
 Views
 -----
@@ -36,7 +36,7 @@ Views
      - ``func.sdc``, ``shift.sdc``
      - the block's own modes, as the block was closed against them
 
-Each Liberty file is written from the extracted layout with one corner loaded, from the mode's SDC without its driving cells, so that an arc does not count the port's driver twice. The node's flat timing should read the netlist and the SPEF of the same corner. Hold inside the block was closed with at least 15 ps of margin at FF in the flow, and flat timing of a node can read a few ps worse than the block alone.
+Each Liberty file is written from the extracted layout with one corner loaded, from the mode's SDC without its driving cells, so that an arc does not count the port's driver twice. The node's flat timing should read the netlist and the SPEF of the same corner. In the sign-off command's reading of r08, hold inside the block has +9.9 ps of slack at FF in ``func`` and +5.9 ps in ``shift`` (+33.9 and +19.2 ps at SS), and flat timing of a node can read a few ps worse than the block alone, so the node's flat timing should be read with the block's netlist and SPEF before the node's hold is signed off.
 
 The views are read back by ``make check-views``. The LEF's and the GDS's pin names equal the final netlist's ports, every pin lies on the block's edge, and the LEF leaves the reserved M7 stripes open. Each Liberty model, instanced alone in OpenSTA with the mode's clocks and budgets, gives a port-to-register and a register-to-port path within 2 ps of slack of the block's own extracted timing of the same path.
 
@@ -47,29 +47,29 @@ Clocks and latencies
 
 The insertion delays below run from each clock port to the register clock pins of the final layout, extracted. The node's tree should treat the mean as the block's clock latency. The Liberty models carry the same latency in their port-to-register and register-to-port arcs.
 
-.. list-table:: Insertion delay, mean / latest register (ps), run r07, ``scripts/check_clocks.tcl``
+.. list-table:: Insertion delay, mean / latest register (ps), run r08, ``scripts/check_clocks.tcl`` (``make own-checks``)
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
    * - ``core_clk``
-     - 310.1 / 334.2
-     - 206.1 / 229.4
+     - 310.1 / 334.4
+     - 206.3 / 230.2
    * - ``div2_clk`` (from ``core_clk``)
-     - 348.0 / 374.1
-     - 229.6 / 253.1
+     - 349.5 / 377.1
+     - 230.6 / 255.9
    * - ``div4_clk`` (from ``core_clk``)
-     - 309.3 / 323.4
-     - 201.5 / 214.5
+     - 310.1 / 324.0
+     - 201.8 / 214.7
    * - ``link_clk``
-     - 398.2 / 443.3
-     - 246.9 / 254.8
+     - 399.1 / 444.5
+     - 247.2 / 255.6
    * - ``hclk``
-     - 443.2 / 491.2
-     - 271.5 / 281.1
+     - 440.4 / 489.0
+     - 270.5 / 279.6
 
-``link_clk`` and ``hclk`` carry the trims that bring their registers level with the core and divided trees when ``scan_clk`` drives them all in ``shift``, so in ``func`` their means stand 88 and 133 ps after ``core_clk``'s at SS. They are asynchronous to ``core_clk``, so this costs no timing inside the block, and the node's tree should balance against these figures, not against ``core_clk``'s.
+``link_clk`` and ``hclk`` carry the trims that bring their registers level with the core and divided trees when ``scan_clk`` drives them all in ``shift``, so in ``func`` their means stand 89 and 130 ps after ``core_clk``'s at SS. They are asynchronous to ``core_clk``, so this costs no timing inside the block, and the node's tree should balance against these figures, not against ``core_clk``'s.
 
 Port timing
 -----------
@@ -123,11 +123,11 @@ Physical
 
 The block is 266.112 by 166.320 um (LEF ``SIZE``), a rectangle of 1.6 to 1 around a core of 261.8 by 162.0 um. Signal pins are on M4 on the west and east edges and on M5 on the north and south edges, grouped by interface as in the port timing table, and none lies within 5 um of an SRAM.
 
-Power is a mesh on M8 and M9 over M1, M2, M5, M6 and M7 straps inside the block. The supply pins are ``VDD`` and ``VSS`` on the M9 straps, which run north to south, 1.6 um wide, with the straps of each net 10.8 um apart and the two nets interleaved. The LEF gives the M8 straps in the same pins. The node's grid should connect to the M9 straps over their whole length. The sign-off command measures the block's static drop with each SRAM at 3 mW and its sources on the M9 straps; for run r07 that check had not reported when these notes were written, and the last figure, from run r04e, was 3.60% on VDD at the west SRAMs against 3%.
+Power is a mesh on M8 and M9 over M1, M2, M5, M6 and M7 straps inside the block. The supply pins are ``VDD`` and ``VSS`` on the M9 straps, which run north to south, 1.6 um wide, with the straps of each net 10.8 um apart and the two nets interleaved. The LEF gives the M8 straps in the same pins. The node's grid should connect to the M9 straps over their whole length. The sign-off command measures the block's static drop with each SRAM at 3 mW and its sources on the M9 straps; on r08 it read 1.98% on VDD and 2.05% on VSS against 3%, both worst at the west history SRAM ``u_history.u_hist_ram0``.
 
 Signals use M2 to M7. A third of the M7 tracks are left to the node's buses: 43 stripes of 32 tracks (2.048 um) every 96 tracks (6.144 um), from x = 2.032 um, run the block's full height. The layout has routing blockages on them, and the LEF's M7 obstruction leaves them open, so the node's router sees them as free. The block's own M7 supply straps stand between the stripes.
 
 Open items
 ----------
 
-The block's sign-off status, with each open item, its figure and its cause, is in the README. An integrator should note in particular that the block is not signed off: the sign-off command's last whole reading is of r07, where hold in ``shift`` missed by up to 8.4 ps on AHB inputs into hclk registers, the scan-enable pins saw up to 0.379 ns of slew at SS against 0.32 and clock slew at TT reached 64.3 ps against 60. r08 repairs all three in the flow's reading (shift hold +5.9 ps at FF, scan-enable slew 244 ps, clock slew 46.3 ps), which the command has not yet confirmed; until it has, the node's scan timing of the AHB inputs should keep at least 10 ps of extra hold margin. The static drop on r07 is 1.98% on VDD and 2.05% on VSS against 3%.
+The block's sign-off status, with each open item, its figure and its cause, is in the README. The sign-off command's whole run on r08 gave SIGNOFF PASS: setup has +31.5 ps at SS in ``func``, hold +5.9 ps at FF in ``shift`` (AHB and scan inputs and the core-to-div2 crossing registers are among the closest endpoints), clock slew at TT is 46.3 ps against 60, and the worst data slew 0.286 ns against 0.32. The AHB and scan inputs have only those few ps of hold in hand at FF in ``shift``, so the node's flat timing of those ports should be read before the node's hold is signed off.

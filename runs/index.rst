@@ -207,8 +207,6 @@ Layout runs in order. Times are at SS after the stage named, with 5% OCV, 10% on
      - 0
      - 22,961 at 54%
      - ``r07-closure.rst``
-
-Function runs of the sign-off command:
    * - r08
      - same
      - r07's routed database through ``make eco_fix`` (crossing-leaf buffers, scan-enable leaves, shift hold repair at SS and FF to 10 ps, every net routed again from its guides), finish
@@ -219,6 +217,8 @@ Function runs of the sign-off command:
      - 0
      - 22,965 at 54%
      - ``r08-eco-fix.rst``
+
+Function runs of the sign-off command:
 
 .. list-table::
    :header-rows: 1
@@ -276,6 +276,24 @@ Function runs of the sign-off command:
      - routing, sdc, constrained, exceptions pass; ir passes its figure (1.98% and 2.05%) and failed on the stale pending row; clocks open (slew 64.3 ps at TT); goals error in a run of some checks
      - ``r07-closure.rst``
    * - sbc (r08)
-     - every check, ``--record``, on the final layout of run r08
-     - started; not reported when this table was written
+     - every check, ``--record``, in ``make signoff`` from a clean checkout of commit bdf66e2 with r08's build folder
+     - SIGNOFF PASS: 29 pass, five not applicable; setup +31.5 ps, hold +5.9 ps, clock slew 46.3 ps at TT, IR 2.05%
+     - ``r08-eco-fix.rst``, ``r08-signoff.txt``
+   * - release (r08)
+     - ``--release``, every check, on the final layout of run r08
+     - started beside the ``--record`` run; not reported when this table was written
      - ``r08-eco-fix.rst``
+
+Probes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+     - Record
+   * - p01
+     - each stage from the tree to the finish run again from its saved input; placement at 8 threads, timed
+     - identical databases at every stage run; placement 32 minutes at 8 threads, 31 of them in global placement
+     - ``p01-repeatability.rst``

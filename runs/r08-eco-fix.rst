@@ -1,5 +1,5 @@
 Last repairs on the routed layout: scan-enable leaves, crossing leaves and shift hold (r08)
-=========================================================================================
+===========================================================================================
 
 Run r08 is run r07's routed database (``build/sbc/eco.odb``, the flow of commit 4d44a4f) taken through a new stage, ``make eco_fix`` (``flow/eco_fix_extract.tcl``, ``flow/eco_fix.tcl``, ``flow/eco_fix_route.tcl`` and ``flow/eco_fix_report.tcl``), then ``make finish`` and the views. The stages before it were not run again: their inputs' content is unchanged, and the build folder kept r07's databases. The stage ran in a build folder of its own (``/var/cache/sbc-ecofix``, beside ``build/sbc``) while its scripts were settled, at 12 threads as ``ECO_THREADS`` sets it, and its files were then put in ``build/sbc`` with the stage's input stamp, so that ``make`` takes them as built from these scripts.
 
@@ -68,6 +68,43 @@ The full detailed route took about 4 ps from the shift repair's +10.2 ps at FF; 
 Sign-off
 --------
 
-The pending list was emptied for r08: the row ``sbc:ir`` because r07's run read 1.98% and 2.05% against 3% and failed only on the row itself, and the rows ``sbc:slack``, ``sbc:electrical`` and ``sbc:clocks`` because the flow's readings above meet their limits. The sign-off command's whole run on r08 (``signoff run signoff/sbc.toml --record --out build/signoff/sbc -j 10``) was started once the views were built and copied under ``views/``, with ``make own-checks`` and ``make check-views`` beside it. The layout picture ``runs/r08-final.png`` is ``make picture`` of r08's final layout. The own checks and the read-back passed: ``scripts/check_clocks.tcl`` at SS gives core_clk 310.1 / 334.4 ps (mean / latest; r07 310.1 / 334.2), div2 349.5 / 377.1, div4 310.1 / 324.0, skew 63.9, 40.1 and 22.7 ps, core to div2 at the crossing registers 57.4 ps (r07 55.7) and to div4 0.8; at FF core 206.3 / 230.2, crossings 40.4 and 1.1 ps; the floorplan script met every target (SLVT 20.7% of 156,255 cells); the scan shift, four-state reset and divider phase simulations passed; and each Liberty model came within 0.35 ps of the flat layout. The command had passed lock, rebuilt, size, design, structure and equivalence when this record was written, and had not reported the rest, so r08 is not signed off, and any class that the command still finds open fails that run rather than showing as open.
+The pending list was emptied for r08: the row ``sbc:ir`` because r07's run read 1.98% and 2.05% against 3% and failed only on the row itself, and the rows ``sbc:slack``, ``sbc:electrical`` and ``sbc:clocks`` because the flow's readings above meet their limits. The layout picture ``runs/r08-final.png`` is ``make picture`` of r08's final layout.
 
-Not done in this run: ``make signoff`` from a clean checkout (about seven hours from an empty build folder), and the release run on r08.
+``make signoff SIGNOFF_J=10`` then ran in a clean checkout of commit bdf66e2 with this build folder. Every stage's input stamp matched the committed scripts, so ``make`` rebuilt no database and no view, and ran the sign-off command (``signoff run signoff/sbc.toml --record --out build/signoff/sbc -j 10``, 7,203 s), ``make own-checks`` and ``make check-views``; the target ended with status 0. The command's console is ``runs/r08-signoff.txt``, and its figures are in ``runs/signoff.csv``.
+
+.. list-table:: ``build/signoff/sbc/report.json``
+   :header-rows: 1
+
+   * - Check
+     - r08 (sign-off)
+     - r07 (sign-off)
+   * - verdict
+     - SIGNOFF PASS: 29 checks pass; frozen, antenna, levels, faults and record not applicable
+     - three classes open
+   * - ``slack``, setup
+     - ``func`` +31.5 / +139.4 / +193.6 ps at SS / TT / FF; ``shift`` +4.26 ns or more
+     - pass
+   * - ``slack``, hold
+     - ``func`` +33.9 / +19.8 / +9.9 ps; ``shift`` +19.2 / +13.0 / +5.9 ps, at FF on ``token_request_frame[15]`` into ``u_alloc.token_request_frame_sample[15]``, at TT on ``ahb_hwdata[18]`` into ``u_regs.gain[2]``
+     - ``shift`` −7.8 / −8.1 / −8.4 ps
+   * - ``electrical``
+     - 19 of 19: worst slew 0.286 ns at SS (0.32), capacitance 16.0 fF, fanout 32 of 32, every port buffered
+     - scan-enable slew 0.379 ns on 26 pins
+   * - ``clocks``
+     - 16 of 16: slew at TT 46.3 ps on ``u_window.next_frame[5]`` (60), port skew within each budget
+     - slew at TT 64.3 ps on 22 pins
+   * - ``ir``
+     - VDD 1.98%, VSS 2.05% at ``u_history.u_hist_ram0`` (3%)
+     - 1.98%, 2.05%
+   * - ``power``
+     - 82.24 mW at SS on the workload, 51.37 in the SRAMs
+     - —
+   * - ``routing``
+     - no violation, open or short; 698,396 um
+     - pass
+
+The flow's own readings (``flow/eco_fix_report.tcl``) equal the command's to the 0.1 ps: setup +31.5 ps at SS in ``func``, hold +9.9 ps in ``func`` and +5.9 in ``shift`` at FF; the diagnostic clock slew reading of 46.3 ps at TT matches too. The own checks and the read-back passed in the same target: ``scripts/check_clocks.tcl`` at SS gives core_clk 310.1 / 334.4 ps (mean / latest; r07 310.1 / 334.2), div2 349.5 / 377.1, div4 310.1 / 324.0, skew 63.9, 40.1 and 22.7 ps, core to div2 at the crossing registers 57.4 ps (r07 55.7) and to div4 0.8; at FF core 206.3 / 230.2, crossings 40.4 and 1.1 ps; the floorplan script met every target (SLVT 20.7% of 156,255 cells); the scan shift, four-state reset and divider phase simulations passed; and each Liberty model came within 0.35 ps of the flat layout.
+
+The release run (``signoff run signoff/sbc.toml --release --out build/signoff/release -j 4``) was started beside it and had not reported when this record was written.
+
+Not done in this run: ``make signoff`` from an empty build folder (about eight hours). The stages from the tree to the finish were run again from their saved inputs and gave identical databases (``p01-repeatability.rst``).
