@@ -39,12 +39,16 @@ Run r04e's clean rebuild differed from the working build from the tree stage on 
      - ``eco.odb`` and the SPEF
      - ``eco_fix_placed.odb``
      - identical
+   * - eco_fix detailed route, ``flow/eco_fix_route.tcl``, 12
+     - ``eco_fix_placed.odb``
+     - ``eco_fix.odb``, ``eco_fix_drc.rpt``
+     - identical (48 minutes beside the sign-off command's release run; 39 in r08)
    * - finish, ``flow/finish.tcl``, 4
      - ``eco_fix.odb``
      - ``final.odb``, ``final.def``, ``final.v``
      - identical; the GDS was not written, since the probe's shell lacked ``TMPDIR``, which the Makefile exports
 
-Not run twice here: the three detailed routes at 12 threads (``flow/route.tcl``, ``flow/eco_route.tcl`` and ``flow/eco_fix_route.tcl``) and the stages before the tree, which r04e's clean rebuild had matched byte for byte through the stitched placement. So no stage that was run twice varied; whether the detailed routes repeat at 12 threads is not shown by this probe.
+Not run twice here: the routing stage (``flow/route.tcl``) and the ECO's route (``flow/eco_route.tcl``), both at 12 threads, and the stages before the tree, which r04e's clean rebuild had matched byte for byte through the stitched placement. No stage that was run twice varied, the detailed route of the ``eco_fix`` stage at 12 threads among them.
 
 Placement threads
 -----------------
@@ -69,7 +73,27 @@ CI is bounded by its layout part, and in it by placement (45 minutes at 4 thread
 
 Global placement is nearly all of it, and at 8 threads it used less than one and a half cores: more threads do not shorten CI's placement in any useful way (r07's placement at 4 threads took 41 minutes beside other work). The database differs from the 4-thread one, with the same worst slack (+46.28 ps) and area (22,007 um\ :sup:`2`). The Makefile keeps placement at 4 threads.
 
+Two more sessions at 4 threads, each with one of global placement's options dropped, show where its time goes:
+
+.. list-table:: ``/var/cache/sbc-placeprobe/logs/place_notd.log``, ``place_nord.log``
+   :header-rows: 1
+
+   * - Global placement
+     - Its time
+     - Worst setup slack after ``repair_design``
+   * - timing and routability driven (the flow)
+     - 1,847 s at 8 threads
+     - +46.28 ps
+   * - routability driven only
+     - 329 s
+     - −879.4 ps, TNS −981 ns
+   * - timing driven only
+     - 1,742 s
+     - +71.5 ps
+
+Timing-driven placement costs about 24 of its 30 minutes, and without it the placement misses the clock by 879 ps, so the flow keeps it; routability driving costs under 2 minutes.
+
 What bounds CI
 --------------
 
-The last landing's CI run passed in 3,512 s (59 minutes). Its two parts run side by side (``make -j 5 ci``). The function checks are bound by the mutants, 2,247 s at ``-j 8`` (about 300 core-minutes); the layout part is bound by one mostly serial chain, synthesis 5 minutes, floorplan and grid 4, placement 32 to 45, stitching 8 and its checks 9. Either part alone is over the aim of 20 minutes, the layout chain by its single-threaded global placement, the mutants by their count times the bench's length. Neither has been cut: cutting the mutants or the bench's runs would weaken a check, and a CI placement without timing or routability driving would check a layout that the flow does not build. The aim of 20 minutes stays unmet.
+The last landing's CI run passed in 3,512 s (59 minutes). Its two parts run side by side (``make -j 5 ci``). The function checks are bound by the mutants, 2,247 s at ``-j 8`` (about 300 core-minutes); the layout part is bound by one mostly serial chain, synthesis 5 minutes, floorplan and grid 4, placement 32 to 45, stitching 8 and its checks 9. Either part alone is over the aim of 20 minutes, the layout chain by its timing-driven global placement, the mutants by their count times the bench's length. Neither has been cut: cutting the mutants or the bench's runs would weaken a check, and a CI placement without timing or routability driving would check a layout that the flow does not build. The aim of 20 minutes stays unmet.

@@ -10,12 +10,12 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-**`sbc` is signed off: the sign-off command gave SIGNOFF PASS on run r08** (`runs/r08-eco-fix.rst`, console in `runs/r08-signoff.txt`), with every check passing or not applicable and the pending list empty, and every one of the project's own checks passed on the same layout. The RTL is frozen at commit dd3a2b4. The run was `make signoff SIGNOFF_J=10` in a clean checkout of commit bdf66e2, whose build folder held the databases that `make finish` of run r07 had built from an empty build folder and that the `eco_fix` stage of run r08 had added; every stage's input stamp matched the committed scripts, so `make` rebuilt nothing before the views and the sign-off. `make signoff` from an empty build folder, about eight hours on this machine, has not been run on this flow; run p01 (`runs/p01-repeatability.rst`) ran every stage from the tree to the finish again from its saved input and got identical databases, and the detailed routes at 12 threads are the stages not yet run twice. The figures below are from the sign-off run on r08 unless a row names another run.
+**`sbc` is signed off: the sign-off command gave SIGNOFF PASS on run r08** (`runs/r08-eco-fix.rst`, console in `runs/r08-signoff.txt`), with every check passing or not applicable and the pending list empty, and every one of the project's own checks passed on the same layout. The RTL is frozen at commit dd3a2b4. The run was `make signoff SIGNOFF_J=10` in a clean checkout of commit bdf66e2, whose build folder held the databases that `make finish` of run r07 had built from an empty build folder and the files that the `eco_fix` stage of run r08 had added (run in a folder of its own with the committed scripts and put in with its stamp); every stage's input stamp matched the committed scripts, so `make` rebuilt nothing before the views and the sign-off. `make signoff` from an empty build folder, about eight hours on this machine, has not been run on this flow; run p01 (`runs/p01-repeatability.rst`) ran every stage from the tree to the finish again from its saved input, the `eco_fix` stage's detailed route at 12 threads included, and got identical databases; the routing and ECO stages' routes are the stages after the tree not yet run twice. The figures below are from the sign-off run on r08 unless a row names another run.
 
 | Closed | Open |
 |---|---|
-| SIGNOFF PASS on r08: 29 checks pass, frozen, antenna, levels, faults and record not applicable, nothing pending; figures in `runs/signoff.csv` | `make signoff` from an empty build folder: not run (about eight hours); the detailed routes' repeatability at 12 threads not shown |
-| setup and hold in `func` and `shift` at SS, TT and FF (worst setup +31.5 ps, worst hold +5.9 ps), clock slew 46.3 ps at TT, slew, capacitance, fanout and port buffers, IR drop 1.98% and 2.05% | CI time: 59 minutes in the last landing's CI (aim 20), bounded by single-threaded global placement and by the mutants (`runs/p01-repeatability.rst`) |
+| SIGNOFF PASS on r08: 29 checks pass, frozen, antenna, levels, faults and record not applicable, nothing pending; figures in `runs/signoff.csv` | `make signoff` from an empty build folder: not run (about eight hours); the routing and ECO stages not yet run twice from one input |
+| setup and hold in `func` and `shift` at SS, TT and FF (worst setup +31.5 ps, worst hold +5.9 ps), clock slew 46.3 ps at TT, slew, capacitance, fanout and port buffers, IR drop 1.98% and 2.05% | CI time: 59 minutes in the last landing's CI (aim 20), bounded by timing-driven global placement and by the mutants (`runs/p01-repeatability.rst`) |
 | specification, interface, review table (`doc/`), RTL freeze | |
 | bit-exact reference model and case files | |
 | RTL of every unit, nine SRAMs behind wrappers | |
@@ -69,7 +69,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks the reference model and its case files, runs the sign-off command on the sources (`signoff run signoff/sbc.toml --only lock,design,bench,coverage,mutants`, at `-j 8`), the divider phase and four-state reset simulations, the flow through global placement and scan stitching with its own checks, `signoff run --early` on the placed database, and the floorplan and scan script. The parts run side by side (`make -j 5`). The last landing's CI run passed in 3,512 s (59 minutes); a clean clone of commit 6ad397f with the same Makefile had run `.ci/run` with an empty HOME in 4,283 s beside r08's ECO stage on this machine. With the function checks at `-j 8` the mutants took 2,247 s (3,580 at `-j 4` in r07's CI); the layout part bounds CI: synthesis 5 minutes, floorplan and grid 4, placement 45 at 4 threads, stitching 8 and its checks 9. The aim of 20 minutes is not met. Placement at 8 threads took 32 minutes, nearly all of it in global placement at 1.4 cores on average, so threads do not shorten it (`runs/p01-repeatability.rst`); the mutants alone take about 300 core-minutes. Neither has been cut, since that would weaken a check or check a placement that the flow does not build.
+It checks the reference model and its case files, runs the sign-off command on the sources (`signoff run signoff/sbc.toml --only lock,design,bench,coverage,mutants`, at `-j 8`), the divider phase and four-state reset simulations, the flow through global placement and scan stitching with its own checks, `signoff run --early` on the placed database, and the floorplan and scan script. The parts run side by side (`make -j 5`). The last landing's CI run passed in 3,512 s (59 minutes); a clean clone of commit 6ad397f with the same Makefile had run `.ci/run` with an empty HOME in 4,283 s beside r08's ECO stage on this machine. With the function checks at `-j 8` the mutants took 2,247 s (3,580 at `-j 4` in r07's CI); the layout part bounds CI: synthesis 5 minutes, floorplan and grid 4, placement 45 at 4 threads, stitching 8 and its checks 9. The aim of 20 minutes is not met. Placement at 8 threads took 32 minutes, nearly all of it in global placement at 1.4 cores on average, so threads do not shorten it, and its timing-driven mode takes about 24 of its 30 minutes; without it the placement missed the clock by 879 ps (`runs/p01-repeatability.rst`); the mutants alone take about 300 core-minutes. Neither has been cut, since that would weaken a check or check a placement that the flow does not build.
 
 `make place`, `make cts`, `make route`, `make eco`, `make eco_fix` and `make finish` build the layout stage by stage under `build/sbc/`, each from the previous stage's saved database, and a stage is redone when its inputs' content changes. The ECO stage plans the tree trims on the routed layout in a session for each mode, repairs hold in `func` and then in `shift` at FF to a 15 ps margin, and routes the block again. The `eco_fix` stage extracts that layout in a session of its own, upsizes crossing-leaf buffers of more than 20 registers, moves scan-enable loads that lie more than 60 um from their leaf buffer to a near leaf, repairs `shift` hold at SS and FF to a 10 ps margin, routes every net again in detail from its guides, and reports each mode at SS and FF as the sign-off command reads them. `make finish` fills the block and writes the final database, DEF and GDS. `make views` builds the hand-off views from the final database and reads them back (`make check-views`; `make check-views-damaged` shows the read-back failing on damaged copies). `make signoff` rebuilds everything from a clean checkout to the views, runs the whole sign-off with `--record`, then `make own-checks` (the floorplan and clock scripts on the final database at SS and FF, the scan shift simulation, and the four-state reset and divider phase simulations) and `make check-views`. In run r08, `make signoff` with the layout already built took 140 minutes: the sign-off command 120 at `-j 10`, then the own checks and the views' read-back 20. In run r07, `make finish` took 233 minutes from an empty build folder (placement 41, routing 64 and the ECO 80 at 12 threads), the views 10 at `make -j 8`, the function checks of the sign-off command 64 at `-j 3` beside the layout, and the own checks about 20; in run r08 the `eco_fix` stage took about 70 minutes (extraction 10, repair 17, detailed route 39 with its pin access) and the finish 12.
 
