@@ -23,6 +23,10 @@ Run r04e's clean rebuild differed from the working build from the tree stage on 
      - ``cts.odb``
      - ``hold_func.odb``, ``hold_func.spef``, ``hold.odb``
      - identical
+   * - routing, ``flow/route.tcl``, 12
+     - ``hold.odb``
+     - ``global_route.odb``, ``route.odb``, ``route_drc.rpt``
+     - identical (52 minutes beside the sign-off command's release run)
    * - ECO plans, ``flow/eco_plan.tcl`` in ``func`` and ``shift``, 4
      - ``route.odb``
      - ``eco_plan_func.txt``, ``eco_plan_shift.txt``
@@ -48,7 +52,7 @@ Run r04e's clean rebuild differed from the working build from the tree stage on 
      - ``final.odb``, ``final.def``, ``final.v``
      - identical; the GDS was not written, since the probe's shell lacked ``TMPDIR``, which the Makefile exports
 
-Not run twice here: the routing stage (``flow/route.tcl``) and the ECO's route (``flow/eco_route.tcl``), both at 12 threads, and the stages before the tree, which r04e's clean rebuild had matched byte for byte through the stitched placement. No stage that was run twice varied, the detailed route of the ``eco_fix`` stage at 12 threads among them.
+Not run twice here: the ECO's shift repair and route (``flow/eco_route.tcl``, 12 threads), and the stages before the tree, which r04e's clean rebuild had matched byte for byte through the stitched placement. No stage that was run twice varied, the detailed routes of the routing and ``eco_fix`` stages at 12 threads among them.
 
 Placement threads
 -----------------

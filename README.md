@@ -10,11 +10,11 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-**`sbc` is signed off: the sign-off command gave SIGNOFF PASS on run r08** (`runs/r08-eco-fix.rst`, console in `runs/r08-signoff.txt`), with every check passing or not applicable and the pending list empty, and every one of the project's own checks passed on the same layout. The RTL is frozen at commit dd3a2b4. The run was `make signoff SIGNOFF_J=10` in a clean checkout of commit bdf66e2, whose build folder held the databases that `make finish` of run r07 had built from an empty build folder and the files that the `eco_fix` stage of run r08 had added (run in a folder of its own with the committed scripts and put in with its stamp); every stage's input stamp matched the committed scripts, so `make` rebuilt nothing before the views and the sign-off. `make signoff` from an empty build folder, about eight hours on this machine, has not been run on this flow; run p01 (`runs/p01-repeatability.rst`) ran every stage from the tree to the finish again from its saved input, the `eco_fix` stage's detailed route at 12 threads included, and got identical databases; the routing and ECO stages' routes are the stages after the tree not yet run twice. The figures below are from the sign-off run on r08 unless a row names another run.
+**`sbc` is signed off: the sign-off command gave SIGNOFF PASS on run r08** (`runs/r08-eco-fix.rst`, console in `runs/r08-signoff.txt`), with every check passing or not applicable and the pending list empty, and every one of the project's own checks passed on the same layout. The RTL is frozen at commit dd3a2b4. The run was `make signoff SIGNOFF_J=10` in a clean checkout of commit bdf66e2, whose build folder held the databases that `make finish` of run r07 had built from an empty build folder and the files that the `eco_fix` stage of run r08 had added (run in a folder of its own with the committed scripts and put in with its stamp); every stage's input stamp matched the committed scripts, so `make` rebuilt nothing before the views and the sign-off. `make signoff` from an empty build folder, about eight hours on this machine, has not been run on this flow; run p01 (`runs/p01-repeatability.rst`) ran every stage from the tree to the finish again from its saved input, the routing and `eco_fix` stages' detailed routes at 12 threads included, and got identical databases; the ECO stage's shift repair and route (`flow/eco_route.tcl`) is the one stage after the tree not yet run twice. The figures below are from the sign-off run on r08 unless a row names another run.
 
 | Closed | Open |
 |---|---|
-| SIGNOFF PASS on r08: 29 checks pass, frozen, antenna, levels, faults and record not applicable, nothing pending; figures in `runs/signoff.csv` | `make signoff` from an empty build folder: not run (about eight hours); the routing and ECO stages not yet run twice from one input |
+| SIGNOFF PASS on r08: 29 checks pass, frozen, antenna, levels, faults and record not applicable, nothing pending; figures in `runs/signoff.csv` | `make signoff` from an empty build folder: not run (about eight hours); `flow/eco_route.tcl` not yet run twice from one input |
 | setup and hold in `func` and `shift` at SS, TT and FF (worst setup +31.5 ps, worst hold +5.9 ps), clock slew 46.3 ps at TT, slew, capacitance, fanout and port buffers, IR drop 1.98% and 2.05% | CI time: 59 minutes in the last landing's CI (aim 20), bounded by timing-driven global placement and by the mutants (`runs/p01-repeatability.rst`) |
 | specification, interface, review table (`doc/`), RTL freeze | |
 | bit-exact reference model and case files | |
