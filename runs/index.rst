@@ -281,8 +281,8 @@ Function runs of the sign-off command:
      - ``r08-eco-fix.rst``, ``r08-signoff.txt``
    * - release (r08)
      - ``--release``, every check, on the final layout of run r08
-     - started beside the ``--record`` run; not reported when this table was written
-     - ``r08-eco-fix.rst``
+     - SIGNOFF PASS: 30 pass, four not applicable, record equal to ``runs/signoff.csv``
+     - ``r08-eco-fix.rst``, ``r08-release.txt``
 
 Probes:
 

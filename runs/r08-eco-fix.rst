@@ -105,6 +105,6 @@ The pending list was emptied for r08: the row ``sbc:ir`` because r07's run read 
 
 The flow's own readings (``flow/eco_fix_report.tcl``) equal the command's to the 0.1 ps: setup +31.5 ps at SS in ``func``, hold +9.9 ps in ``func`` and +5.9 in ``shift`` at FF; the diagnostic clock slew reading of 46.3 ps at TT matches too. The own checks and the read-back passed in the same target: ``scripts/check_clocks.tcl`` at SS gives core_clk 310.1 / 334.4 ps (mean / latest; r07 310.1 / 334.2), div2 349.5 / 377.1, div4 310.1 / 324.0, skew 63.9, 40.1 and 22.7 ps, core to div2 at the crossing registers 57.4 ps (r07 55.7) and to div4 0.8; at FF core 206.3 / 230.2, crossings 40.4 and 1.1 ps; the floorplan script met every target (SLVT 20.7% of 156,255 cells); the scan shift, four-state reset and divider phase simulations passed; and each Liberty model came within 0.35 ps of the flat layout.
 
-The release run (``signoff run signoff/sbc.toml --release --out build/signoff/release -j 4``) was started beside it and had not reported when this record was written.
+The release run (``signoff run signoff/sbc.toml --release --out build/signoff/release -j 4``) was started beside it and gave SIGNOFF PASS after 12,584 s at ``-j 4``, beside the probes of ``p01-repeatability.rst``: 30 checks pass, frozen, antenna, levels and faults not applicable, and its ``record`` check held all 14 figures equal to ``runs/signoff.csv`` (console in ``runs/r08-release.txt``).
 
 Not done in this run: ``make signoff`` from an empty build folder (about eight hours). The stages from the tree to the finish were run again from their saved inputs and gave identical databases (``p01-repeatability.rst``).

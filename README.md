@@ -14,7 +14,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 | Closed | Open |
 |---|---|
-| SIGNOFF PASS on r08: 29 checks pass, frozen, antenna, levels, faults and record not applicable, nothing pending; figures in `runs/signoff.csv` | `make signoff` from an empty build folder: not run (about eight hours); `flow/eco_route.tcl` not yet run twice from one input |
+| SIGNOFF PASS on r08: 29 checks pass, frozen, antenna, levels, faults and record not applicable, nothing pending; figures in `runs/signoff.csv`. The release run (`--release`) also gave SIGNOFF PASS: 30 checks, `record` among them | `make signoff` from an empty build folder: not run (about eight hours); `flow/eco_route.tcl` not yet run twice from one input |
 | setup and hold in `func` and `shift` at SS, TT and FF (worst setup +31.5 ps, worst hold +5.9 ps), clock slew 46.3 ps at TT, slew, capacitance, fanout and port buffers, IR drop 1.98% and 2.05% | CI time: 59 minutes in the last landing's CI (aim 20), bounded by timing-driven global placement and by the mutants (`runs/p01-repeatability.rst`) |
 | specification, interface, review table (`doc/`), RTL freeze | |
 | bit-exact reference model and case files | |
@@ -27,11 +27,11 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Release 1.0
 
-Release 1.0 was first declared with run r07's layout and views (commit d292d64), not signed off. It now stands on run r08, which the sign-off command signed off (SIGNOFF PASS in `make signoff` from a clean checkout of commit bdf66e2, above). The release run of the sign-off command (`signoff run signoff/sbc.toml --release`, `build/signoff/release`) was started on r08 beside that run and had not reported when this was written; until it reports a pass, release 1.0 is not released.
+**Release 1.0 is signed off.** It is the design of commit bdf66e2 (the RTL of dd3a2b4, the flow, the constraints and the committed views; later commits change records and documents only), with run r08's layout and views. The sign-off command's release run (`signoff run signoff/sbc.toml --release --out build/signoff/release -j 4`, console in `runs/r08-release.txt`) gave SIGNOFF PASS on r08: 30 checks pass, frozen, antenna, levels and faults are not applicable, nothing is open, and its `record` check held all 14 figures equal to `runs/signoff.csv`. Release 1.0 was first declared on run r07 (commit d292d64), which was not signed off.
 
 - Signed off by the sign-off command on r08: every check (29 pass; frozen, antenna, levels, faults and record not applicable), with nothing pending.
 - Met by the project's own checks on r08's final layout (`make own-checks`): insertion delay at SS at the latest register (core_clk 334.4 ps against 350, div2_clk 377.1 and div4_clk 324.0 against 420), skew within 80 ps in every domain at SS and FF, core to divided skew at the crossing registers (57.4 ps at SS and 40.4 at FF for div2, 0.8 and 1.1 for div4), utilization, SLVT share 20.7% of 156,255 cells, the M7 reservation, the room in front of each SRAM's pins, eight balanced chains shifted with no error, the four-state reset and the divider phase simulations.
-- Open: the release run's result; `make signoff` from an empty build folder (about eight hours); CI at 59 minutes against an aim of 20.
+- Open: `make signoff` from an empty build folder (about eight hours on this machine; every stage after the tree but the ECO's route was shown to repeat from its input, `runs/p01-repeatability.rst`); CI at 59 minutes against an aim of 20, bounded by timing-driven global placement and by the mutants.
 - Views delivered, built by `make views` from r08's final layout into `build/sbc/views/`: the GDS (`sbc.gds`), the LEF abstract (`sbc.lef`, M7 reserved stripes open, VDD and VSS on M8 and M9), Liberty for `func` and `shift` at SS and FF (`sbc_func_ss.lib`, `sbc_func_ff.lib`, `sbc_shift_ss.lib`, `sbc_shift_ff.lib`), the netlist without and with supply pins (`sbc.v`, `sbc_power.v`), SPEF at SS, TT and FF, and the SDC of each mode. The LEF and the Liberty files are committed under `views/`, and the sign-off command's `rebuilt` check held them equal to the ones built. `make check-views` read every view back with no failure, each Liberty model within 0.35 ps of the flat layout's slack on its worst port paths (tolerance 2 ps), and `tests/views_damaged` shows it failing on a damaged LEF, GDS and Liberty model. How to use them is in `doc/integration.rst`.
 
 ## Targets and results
