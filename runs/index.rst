@@ -295,5 +295,5 @@ Probes:
      - Record
    * - p01
      - each stage from the tree to the finish run again from its saved input; placement at 8 threads, timed
-     - identical databases at every stage run, the routing and ``eco_fix`` detailed routes at 12 threads included; placement 32 minutes at 8 threads, 31 of them in global placement, 24 of those for timing driving
+     - identical databases at every stage run, the three detailed routes at 12 threads included; placement 32 minutes at 8 threads, 31 of them in global placement, 24 of those for timing driving
      - ``p01-repeatability.rst``

@@ -35,6 +35,10 @@ Run r04e's clean rebuild differed from the working build from the tree stage on 
      - ``route.odb`` and the plans
      - ``eco_func.odb``
      - identical
+   * - ECO shift repair and route, ``flow/eco_route.tcl``, 12
+     - ``eco_func.odb``
+     - ``eco_placed.odb``, ``eco.odb``, ``eco_drc.rpt``
+     - identical (48 minutes after the release run)
    * - eco_fix extraction, ``flow/eco_fix_extract.tcl``, 4
      - ``eco.odb``
      - ``eco_fix_input.spef``
@@ -52,7 +56,7 @@ Run r04e's clean rebuild differed from the working build from the tree stage on 
      - ``final.odb``, ``final.def``, ``final.v``
      - identical; the GDS was not written, since the probe's shell lacked ``TMPDIR``, which the Makefile exports
 
-Not run twice here: the ECO's shift repair and route (``flow/eco_route.tcl``, 12 threads), and the stages before the tree, which r04e's clean rebuild had matched byte for byte through the stitched placement. No stage that was run twice varied, the detailed routes of the routing and ``eco_fix`` stages at 12 threads among them.
+Every stage from the tree to the finish was run twice and none varied, the three detailed routes at 12 threads among them; the finish's GDS was not compared. The stages before the tree were not run again here: r04e's clean rebuild had matched the working build byte for byte through the stitched placement. A rebuild from an empty build folder, which would show the whole chain at once, was not run (about eight hours on this machine).
 
 Placement threads
 -----------------

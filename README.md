@@ -10,11 +10,11 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-**`sbc` is signed off: the sign-off command gave SIGNOFF PASS on run r08** (`runs/r08-eco-fix.rst`, console in `runs/r08-signoff.txt`), with every check passing or not applicable and the pending list empty, and every one of the project's own checks passed on the same layout. The RTL is frozen at commit dd3a2b4. The run was `make signoff SIGNOFF_J=10` in a clean checkout of commit bdf66e2, whose build folder held the databases that `make finish` of run r07 had built from an empty build folder and the files that the `eco_fix` stage of run r08 had added (run in a folder of its own with the committed scripts and put in with its stamp); every stage's input stamp matched the committed scripts, so `make` rebuilt nothing before the views and the sign-off. `make signoff` from an empty build folder, about eight hours on this machine, has not been run on this flow; run p01 (`runs/p01-repeatability.rst`) ran every stage from the tree to the finish again from its saved input, the routing and `eco_fix` stages' detailed routes at 12 threads included, and got identical databases; the ECO stage's shift repair and route (`flow/eco_route.tcl`) is the one stage after the tree not yet run twice. The figures below are from the sign-off run on r08 unless a row names another run.
+**`sbc` is signed off: the sign-off command gave SIGNOFF PASS on run r08** (`runs/r08-eco-fix.rst`, console in `runs/r08-signoff.txt`), with every check passing or not applicable and the pending list empty, and every one of the project's own checks passed on the same layout. The RTL is frozen at commit dd3a2b4. The run was `make signoff SIGNOFF_J=10` in a clean checkout of commit bdf66e2, whose build folder held the databases that `make finish` of run r07 had built from an empty build folder and the files that the `eco_fix` stage of run r08 had added (run in a folder of its own with the committed scripts and put in with its stamp); every stage's input stamp matched the committed scripts, so `make` rebuilt nothing before the views and the sign-off. `make signoff` from an empty build folder, about eight hours on this machine, has not been run on this flow; run p01 (`runs/p01-repeatability.rst`) ran every stage from the tree to the finish again from its saved input, the three detailed routes at 12 threads included, and got identical databases; the stages before the tree had matched byte for byte in run r04e's clean rebuild. The figures below are from the sign-off run on r08 unless a row names another run.
 
 | Closed | Open |
 |---|---|
-| SIGNOFF PASS on r08: 29 checks pass, frozen, antenna, levels, faults and record not applicable, nothing pending; figures in `runs/signoff.csv`. The release run (`--release`) also gave SIGNOFF PASS: 30 checks, `record` among them | `make signoff` from an empty build folder: not run (about eight hours); `flow/eco_route.tcl` not yet run twice from one input |
+| SIGNOFF PASS on r08: 29 checks pass, frozen, antenna, levels, faults and record not applicable, nothing pending; figures in `runs/signoff.csv`. The release run (`--release`) also gave SIGNOFF PASS: 30 checks, `record` among them | `make signoff` from an empty build folder: not run (about eight hours); each stage after the tree repeats from its saved input (`runs/p01-repeatability.rst`) |
 | setup and hold in `func` and `shift` at SS, TT and FF (worst setup +31.5 ps, worst hold +5.9 ps), clock slew 46.3 ps at TT, slew, capacitance, fanout and port buffers, IR drop 1.98% and 2.05% | CI time: 59 minutes in the last landing's CI (aim 20), bounded by timing-driven global placement and by the mutants (`runs/p01-repeatability.rst`) |
 | specification, interface, review table (`doc/`), RTL freeze | |
 | bit-exact reference model and case files | |
@@ -31,7 +31,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 - Signed off by the sign-off command on r08: every check (29 pass; frozen, antenna, levels, faults and record not applicable), with nothing pending.
 - Met by the project's own checks on r08's final layout (`make own-checks`): insertion delay at SS at the latest register (core_clk 334.4 ps against 350, div2_clk 377.1 and div4_clk 324.0 against 420), skew within 80 ps in every domain at SS and FF, core to divided skew at the crossing registers (57.4 ps at SS and 40.4 at FF for div2, 0.8 and 1.1 for div4), utilization, SLVT share 20.7% of 156,255 cells, the M7 reservation, the room in front of each SRAM's pins, eight balanced chains shifted with no error, the four-state reset and the divider phase simulations.
-- Open: `make signoff` from an empty build folder (about eight hours on this machine; every stage after the tree but the ECO's route was shown to repeat from its input, `runs/p01-repeatability.rst`); CI at 59 minutes against an aim of 20, bounded by timing-driven global placement and by the mutants.
+- Open: `make signoff` from an empty build folder (about eight hours on this machine; every stage after the tree was shown to repeat from its saved input, `runs/p01-repeatability.rst`); CI at 59 minutes against an aim of 20, bounded by timing-driven global placement and by the mutants.
 - Views delivered, built by `make views` from r08's final layout into `build/sbc/views/`: the GDS (`sbc.gds`), the LEF abstract (`sbc.lef`, M7 reserved stripes open, VDD and VSS on M8 and M9), Liberty for `func` and `shift` at SS and FF (`sbc_func_ss.lib`, `sbc_func_ff.lib`, `sbc_shift_ss.lib`, `sbc_shift_ff.lib`), the netlist without and with supply pins (`sbc.v`, `sbc_power.v`), SPEF at SS, TT and FF, and the SDC of each mode. The LEF and the Liberty files are committed under `views/`, and the sign-off command's `rebuilt` check held them equal to the ones built. `make check-views` read every view back with no failure, each Liberty model within 0.35 ps of the flat layout's slack on its worst port paths (tolerance 2 ps), and `tests/views_damaged` shows it failing on a damaged LEF, GDS and Liberty model. How to use them is in `doc/integration.rst`.
 
 ## Targets and results
