@@ -6,7 +6,7 @@ The node carries four copies of ``sbc``, one per return leg. Each copy is a flat
 Views
 -----
 
-``make views`` builds every hand-off view from the final layout into ``build/sbc/views/``, and ``make signoff`` builds them too. The LEF and the four Liberty files are small text views and are also committed under ``views/``, where the sign-off command's ``rebuilt`` check holds them equal to the ones just built.
+``make views`` builds every hand-off view from the final layout into ``build/sbc/views/``, and ``make signoff`` builds them too. The LEF, the four Liberty files and their four early views are small text views and are also committed under ``views/``, where the sign-off command's ``rebuilt`` check holds them equal to the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -22,10 +22,13 @@ Views
      - placement and routing of the node
    * - timing, ``func``
      - ``sbc_func_ss.lib``, ``sbc_func_ff.lib``
-     - the node's timing at SS and FF
+     - the node's timing at SS and FF, read with ``read_liberty -max``
    * - timing, ``shift``
      - ``sbc_shift_ss.lib``, ``sbc_shift_ff.lib``
-     - the node's scan shift timing at SS and FF
+     - the node's scan shift timing at SS and FF, read with ``read_liberty -max``
+   * - early timing
+     - ``sbc_func_ss_early.lib``, ``sbc_func_ff_early.lib``, ``sbc_shift_ss_early.lib``, ``sbc_shift_ff_early.lib``
+     - the same models for the node's hold checks, read with ``read_liberty -min`` beside the model of the same mode and corner
    * - netlist
      - ``sbc.v``, ``sbc_power.v``
      - the final netlist without and with supply pins, for equivalence, LVS and gate-level simulation
@@ -38,7 +41,14 @@ Views
 
 Each Liberty file is written from the extracted layout with one corner loaded, from the mode's SDC without its driving cells, so that an arc does not count the port's driver twice. The node's flat timing should read the netlist and the SPEF of the same corner. In the sign-off command's reading of r08, hold inside the block has +9.9 ps of slack at FF in ``func`` and +5.9 ps in ``shift`` (+33.9 and +19.2 ps at SS), and flat timing of a node can read a few ps worse than the block alone, so the node's flat timing should be read with the block's netlist and SPEF before the node's hold is signed off.
 
-The views are read back by ``make check-views``. The LEF's and the GDS's pin names equal the final netlist's ports, every pin lies on the block's edge, and the LEF leaves the reserved M7 stripes open. Each Liberty model, instanced alone in OpenSTA with the mode's clocks and budgets, gives a port-to-register and a register-to-port path within 2 ps of slack of the block's own extracted timing of the same path.
+A Liberty arc has one delay table, and the model's clock-to-output tables come from the late analysis. Read alone, the model therefore gives a top the late delay at the block's outputs for its hold checks too: on r08's layout that was later than the layout's own early path by up to 17.4 ps at SS and 8.5 ps at FF in ``func`` (``ahb_hresp``, ``m_axis_tlast``) and 23.5 and 12.8 ps in ``shift`` (``scan_out[7]``), so a top's hold at those outputs would read that much better than it is (``runs/p02-views-early.rst``). Each model therefore has an early view, the same model whose clock-to-output delay tables are moved earlier, at each load index, by the gap between the late and the early analysis measured on the layout at that load. A top reads both, one corner at a time::
+
+   read_liberty -max views/sbc_func_ss.lib
+   read_liberty -min views/sbc_func_ss_early.lib
+
+Each corner's model and early view are written in a session with that corner alone, so that no view takes another corner's delays; the read-back below fails on an FF early view that carries the SS delays. The early views keep the late transition tables and the same setup and hold checks at the inputs.
+
+The views are read back by ``make check-views``. The LEF's and the GDS's pin names equal the final netlist's ports, every pin lies on the block's edge, and the LEF leaves the reserved M7 stripes open. Each Liberty model with its early view, instanced alone in OpenSTA with the mode's clocks and budgets, gives each port clock's worst port-to-register and register-to-port path, setup and hold alike, within 2 ps of slack of the block's own extracted timing of the same path.
 
 Clocks and latencies
 --------------------

@@ -4,7 +4,9 @@ VIEWS_WORK ?= $(VIEWS_DIR)-work
 # one thread a session, so that make -j 3 runs three sessions beside a routing run
 VIEW_OPENROAD := VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) FLOW_THREADS=1 openroad -no_init -no_splash -exit -threads 1
 
-VIEW_LIBERTY := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/sbc_$(mode)_$(corner).lib))
+# each model with its early view, for a top's hold checks (flow/views.tcl says why)
+VIEW_LIBERTY := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/sbc_$(mode)_$(corner).lib \
+	$(VIEWS_DIR)/sbc_$(mode)_$(corner)_early.lib))
 VIEW_SPEF := $(foreach corner,ss tt ff,$(VIEWS_DIR)/sbc_$(corner).spef)
 VIEW_FILES := $(VIEWS_DIR)/sbc.gds $(VIEWS_DIR)/sbc.lef $(VIEWS_DIR)/sbc.v $(VIEWS_DIR)/sbc_power.v $(VIEW_LIBERTY) $(VIEW_SPEF) \
 	$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
@@ -51,11 +53,12 @@ define view_model
 	@grep "^views:" $(VIEWS_WORK)/$(1)_$(2).log
 endef
 
-$(VIEWS_DIR)/sbc_func_%.lib: $(VIEW_INPUTS) $(VIEWS_WORK)/func.sdc
-	$(call view_model,func,$*)
-
-$(VIEWS_DIR)/sbc_shift_%.lib: $(VIEW_INPUTS) $(VIEWS_WORK)/shift.sdc
-	$(call view_model,shift,$*)
+# a session writes the model and its early view together
+define view_rule
+$(VIEWS_DIR)/sbc_$(1)_$(2).lib $(VIEWS_DIR)/sbc_$(1)_$(2)_early.lib &: $(VIEW_INPUTS) $(VIEWS_WORK)/$(1).sdc
+	$$(call view_model,$(1),$(2))
+endef
+$(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call view_rule,$(mode),$(corner)))))
 
 # constraints as delivered
 $(VIEWS_DIR)/func.sdc: $(SDC_FILE)

@@ -227,6 +227,67 @@ set_timing_derate -early -cell_delay 1.0 [get_lib_cells {*/fakeram7_* */fakeregf
 set_timing_derate -late -cell_delay 1.0 [get_lib_cells {*/fakeram7_* */fakeregfile_*}]
 set nominal [port_checks $ports]
 
+# clock-to-output tables for the early view
+# a liberty arc has one delay table, and write_timing_model fills it from the late analysis, so a top that reads only
+# that model times its hold checks at the block's outputs with the late delays (23.5 ps later than the layout's
+# early path on scan_out[7] in shift at SS, in run r08). The early view holds the same model, for the top to read with read_liberty -min,
+# with each clock-to-output delay table moved earlier by the gap between the late and the early analysis, both
+# measured here at no derate, as the model is, on the same path end and the same port load. The model's own load
+# dependence is kept: it differs from a port load set here (OpenSTA's port load and the extracted net's capacitance
+# combine differently in the two, by up to 15 ps at the smallest load on irq at SS), and the gap takes the same
+# difference on both sides. scripts/check_views.py holds the early view to the layout's early paths.
+# The transition tables are kept from the late analysis.
+set arcs {}
+set arc_pin ""
+set arc_related ""
+foreach line $model {
+    regexp {^\s*pin\("(.*)"\)} $line -> arc_pin
+    regexp {related_pin : "(.*)";} $line -> arc_related
+    if {[regexp {timing_type : (\w+);} $line -> arc_type] && [regexp {_edge$} $arc_type]} {
+        if {$arc_type ne "rising_edge"} {
+            error "$library: $arc_pin has a $arc_type arc, which the early view does not measure"
+        }
+        dict set arcs [list $arc_pin $arc_related] 1
+    }
+    if {[regexp {^\s*index_1\("(.*)"\);} $line -> index] && [dict size $arcs]} {
+        set loads [lmap value [split $index ,] {string trim $value}]
+        if {[info exists table_loads] && $table_loads ne $loads} {
+            error "$library: the delay tables have different load indices"
+        }
+        set table_loads $loads
+    }
+}
+if {![dict size $arcs]} {
+    error "$library: no clock-to-output arc in the model"
+}
+set port_clocks {}
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} continue
+    foreach source [get_property $clock sources] {
+        dict set port_clocks [get_full_name $source] $clock
+    }
+}
+set tables {}
+foreach load $table_loads {
+    set_load $load [get_ports [lmap arc [dict keys $arcs] {lindex $arc 0}]]
+    foreach arc [dict keys $arcs] {
+        lassign $arc pin related
+        if {![dict exists $port_clocks $related]} {
+            error "$library: $related, related to $pin, is not a clock's source"
+        }
+        foreach edge {rise fall} {
+            foreach delay {max min} {
+                set end [lindex [find_timing_paths -from [dict get $port_clocks $related] -${edge}_to [get_ports $pin] \
+                    -path_delay $delay] 0]
+                if {$end eq "" || [$end is_unconstrained]} {
+                    error "$library: no $delay path from $related to $edge at $pin"
+                }
+                dict lappend tables [list $pin $related cell_$edge $delay] [expr {[$end data_arrival_time] * 1e12}]
+            }
+        }
+    }
+}
+
 # liberty as delivered
 # the supplies become pg pins, and the area is the block's outline, where the model gives the cells' area without the
 # attribute's semicolon
@@ -241,9 +302,7 @@ foreach bterm [$block getBTerms] {
 set die [$block getDieArea]
 set outline [expr {([$die xMax] - [$die xMin]) * ([$die yMax] - [$die yMin]) / double($dbu * $dbu)}]
 
-set path $views/$library.lib
-set lib [open_view $path]
-puts $lib "/* $banner */"
+set delivered [list "/* $banner */"]
 set worst 0.0
 set replaced 0
 set skip 0
@@ -256,21 +315,21 @@ for {set index 0} {$index < [llength $model]} {incr index} {
         continue
     }
     if {[regexp {^(\s*)nom_voltage\s*:\s*([0-9.]+);} $line -> indent volts]} {
-        puts $lib $line
+        lappend delivered $line
         dict for {name type} $supplies {
-            puts $lib "${indent}voltage_map ($name, [expr {$type eq "primary_power" ? $volts : 0}]);"
+            lappend delivered "${indent}voltage_map ($name, [expr {$type eq "primary_power" ? $volts : 0}]);"
         }
         continue
     }
     if {[regexp {^(\s*)area\s*:} $line -> indent]} {
-        puts $lib [format "%sarea : %.3f;" $indent $outline]
+        lappend delivered [format "%sarea : %.3f;" $indent $outline]
         continue
     }
     if {[regexp {^(\s*)pin\("(.*)"\)} $line -> indent pin] && [dict exists $supplies $pin]} {
-        puts $lib "${indent}pg_pin(\"$pin\") \{"
-        puts $lib "${indent}  voltage_name : $pin;"
-        puts $lib "${indent}  pg_type : [dict get $supplies $pin];"
-        puts $lib "${indent}\}"
+        lappend delivered "${indent}pg_pin(\"$pin\") \{"
+        lappend delivered "${indent}  voltage_name : $pin;"
+        lappend delivered "${indent}  pg_type : [dict get $supplies $pin];"
+        lappend delivered "${indent}\}"
         set skip 1
         continue
     }
@@ -278,7 +337,7 @@ for {set index 0} {$index < [llength $model]} {incr index} {
     regexp {related_pin : "(.*)";} $line -> related
     regexp {timing_type : (\w+);} $line -> type
     if {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge] && [regexp {^(setup|hold)_} $type]} {
-        puts $lib $line
+        lappend delivered $line
         incr index
         set line [lindex $model $index]
         if {![regexp {^(\s*)values\("([-0-9.eE+]+)"\);} $line -> indent value]} {
@@ -293,11 +352,67 @@ for {set index 0} {$index < [llength $model]} {incr index} {
             error [format "%s: %s %s %s on %s measured %.4f ps with no derate, the model has %.4f" $library $pin $type $edge $related [dict get $nominal $key] $value]
         }
         set worst [expr {max($worst, $error)}]
-        puts $lib [format "%svalues(\"%.5f\");" $indent [dict get $derated $key]]
+        lappend delivered [format "%svalues(\"%.5f\");" $indent [dict get $derated $key]]
         incr replaced
         continue
     }
-    puts $lib $line
+    lappend delivered $line
 }
-close_view $lib $path
+
+# the early view: the model's delay tables less the late-to-early gap
+set early_lines {}
+set table_pin ""
+set table_related ""
+set table_type ""
+set measured 0
+set gaps {}
+for {set index 0} {$index < [llength $delivered]} {incr index} {
+    set line [lindex $delivered $index]
+    if {[regexp {^(\s*)library \((.*)\) \{$} $line -> indent name]} {
+        if {$name ne $library} {
+            error "$library: the model is named $name"
+        }
+        lappend early_lines "${indent}library (${library}_early) \{"
+        continue
+    }
+    regexp {^\s*pin\("(.*)"\)} $line -> table_pin
+    regexp {related_pin : "(.*)";} $line -> table_related
+    regexp {timing_type : (\w+);} $line -> table_type
+    lappend early_lines $line
+    if {$table_type eq "rising_edge" && [regexp {^\s*(cell_rise|cell_fall)\(template_\d+\)} $line -> table]} {
+        lappend early_lines [lindex $delivered [incr index]]
+        set line [lindex $delivered [incr index]]
+        if {![regexp {^(\s*)values\("(.*)"\);} $line -> indent values]} {
+            error "$library: no values under the $table table of $table_pin"
+        }
+        set early {}
+        foreach value [split $values ,] late [dict get $tables [list $table_pin $table_related $table max]] \
+            soon [dict get $tables [list $table_pin $table_related $table min]] {
+            if {$value eq "" || $late eq "" || $soon eq ""} {
+                error "$library: the $table table of $table_pin has [llength [split $values ,]] values for [llength $table_loads] loads"
+            }
+            set gap [expr {$late - $soon}]
+            if {$gap < 0} {
+                error [format "%s: the early analysis is %.4f ps later than the late one, %s of %s" $library [expr {-$gap}] $table $table_pin]
+            }
+            lappend gaps $gap
+            lappend early [format %.5f [expr {[string trim $value] - $gap}]]
+        }
+        lappend early_lines "${indent}values(\"[join $early ,]\");"
+        incr measured
+    }
+}
+if {$measured != 2 * [dict size $arcs]} {
+    error "$library: $measured delay tables replaced, [expr {2 * [dict size $arcs]}] expected"
+}
+set early_lines [lreplace $early_lines 0 0 "/* $banner; the early view of $library.lib, for read_liberty -min */"]
+
+foreach {name lines} [list $library $delivered ${library}_early $early_lines] {
+    set path $views/$name.lib
+    set lib [open_view $path]
+    puts $lib [join $lines \n]
+    close_view $lib $path
+}
 puts [format "views: %s.lib, %d checks derated, nominal within %.4f ps of write_timing_model" $library $replaced $worst]
+puts [format "views: %s_early.lib, %d delay tables moved earlier by %.2f to %.2f ps" $library $measured \
+    [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]

@@ -320,27 +320,32 @@ proc port_clock {{clock}} {{
     return [get_name $clock]
 }}
 set generated 0
-foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {{
-    if {{[$end is_unconstrained] || [$end is_output_delay] || [$end is_path_delay]}} continue
-    set clock [port_clock [get_property $end endpoint_clock]]
-    if {{$clock eq ""}} {{
-        incr generated
-        continue
+# setup (max) and hold (min) alike, so that a view with another corner's delays fails on the side that it hides
+foreach {{delay prefix}} {{max "" min hold_}} {{
+    foreach end [find_timing_paths -from $inputs -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {{
+        if {{[$end is_unconstrained] || [$end is_output_delay] || [$end is_path_delay]}} continue
+        set clock [port_clock [get_property $end endpoint_clock]]
+        if {{$clock eq ""}} {{
+            if {{$delay eq "max"}} {{
+                incr generated
+            }}
+            continue
+        }}
+        if {{[info exists seen(${{prefix}}in,$clock)]}} continue
+        set seen(${{prefix}}in,$clock) 1
+        set start [[$end path] start_path]
+        puts [format "%sinput %s %s %.4f %.4f %s" $prefix $clock [get_full_name [$start pin]] [expr {{[$end slack] * 1e12}}] \\
+            [expr {{[$start arrival] * 1e12}}] [get_full_name [$end pin]]]
     }}
-    if {{[info exists seen(in,$clock)]}} continue
-    set seen(in,$clock) 1
-    set start [[$end path] start_path]
-    puts [format "input %s %s %.4f %.4f %s" $clock [get_full_name [$start pin]] [expr {{[$end slack] * 1e12}}] \\
-        [expr {{[$start arrival] * 1e12}}] [get_full_name [$end pin]]]
-}}
-foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {{
-    if {{[$end is_unconstrained] || ![$end is_output_delay]}} continue
-    set clock [port_clock [get_property $end startpoint_clock]]
-    if {{$clock eq "" || [info exists seen(out,$clock)]}} continue
-    set seen(out,$clock) 1
-    puts [format "output %s %s %.4f %.4f %.4f %s" $clock [get_full_name [$end pin]] [expr {{[$end slack] * 1e12}}] \\
-        [expr {{[$end data_arrival_time] * 1e12}}] [expr {{[$end data_required_time] * 1e12}}] \\
-        [get_full_name [[[$end path] start_path] pin]]]
+    foreach end [find_timing_paths -to $outputs -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {{
+        if {{[$end is_unconstrained] || ![$end is_output_delay]}} continue
+        set clock [port_clock [get_property $end startpoint_clock]]
+        if {{$clock eq "" || [info exists seen(${{prefix}}out,$clock)]}} continue
+        set seen(${{prefix}}out,$clock) 1
+        puts [format "%soutput %s %s %.4f %.4f %.4f %s" $prefix $clock [get_full_name [$end pin]] [expr {{[$end slack] * 1e12}}] \\
+            [expr {{[$end data_arrival_time] * 1e12}}] [expr {{[$end data_required_time] * 1e12}}] \\
+            [get_full_name [[[$end path] start_path] pin]]]
+    }}
 }}
 puts "generated $generated"
 """
@@ -381,32 +386,39 @@ def wrapper_constraints(sdc_text):
     return kept, clocks
 
 
-def wrapper_script(library, netlist, constraints, inputs, outputs):
-    lines = [f"read_liberty {library}", f"read_verilog {netlist}", "link_design sbc_wrapper", *constraints,
+def wrapper_script(library, early, netlist, constraints, inputs, outputs):
+    # the late view for setup, the early view for hold, as a top reads them
+    lines = [f"read_liberty -max {library}", f"read_liberty -min {early}", f"read_verilog {netlist}",
+             "link_design sbc_wrapper", *constraints,
              "set_propagated_clock [all_clocks]"]
-    for clock, port, slack, arrival, endpoint in inputs:
+    # the max and min budgets are set apart, so that a port's setup and hold paths each get the layout's own
+    for kind, clock, port, slack, arrival, endpoint in inputs:
+        delay = "min" if kind.startswith("hold_") else "max"
         lines += [
-            f"set_input_delay -clock {clock} {arrival:.4f} [get_ports {{{port}}}]",
-            f"set end [lindex [find_timing_paths -from [get_ports {{{port}}}] -path_delay max] 0]",
-            f'puts [format "input {clock} {port} %.4f" [expr {{[$end slack] * 1e12}}]]',
+            f"set_input_delay -clock {clock} -{delay} {arrival:.4f} [get_ports {{{port}}}]",
+            f"set end [lindex [find_timing_paths -from [get_ports {{{port}}}] -path_delay {delay}] 0]",
+            f'puts [format "{kind} {clock} {port} %.4f" [expr {{[$end slack] * 1e12}}]]',
         ]
-    for clock, port, slack, arrival, required, startpoint in outputs:
+    for kind, clock, port, slack, arrival, required, startpoint in outputs:
         # the budget that puts the required time where the layout has it
+        delay = "min" if kind.startswith("hold_") else "max"
         lines += [
-            f"set_output_delay -clock {clock} 0 [get_ports {{{port}}}]",
-            f"set end [lindex [find_timing_paths -to [get_ports {{{port}}}] -path_delay max] 0]",
+            f"set_output_delay -clock {clock} -{delay} 0 [get_ports {{{port}}}]",
+            f"set end [lindex [find_timing_paths -to [get_ports {{{port}}}] -path_delay {delay}] 0]",
             f"set budget [expr {{[$end data_required_time] * 1e12 - {required:.4f}}}]",
-            f"set_output_delay -clock {clock} $budget [get_ports {{{port}}}]",
-            f"set end [lindex [find_timing_paths -to [get_ports {{{port}}}] -path_delay max] 0]",
-            f'puts [format "output {clock} {port} %.4f" [expr {{[$end slack] * 1e12}}]]',
+            f"set_output_delay -clock {clock} -{delay} $budget [get_ports {{{port}}}]",
+            f"set end [lindex [find_timing_paths -to [get_ports {{{port}}}] -path_delay {delay}] 0]",
+            f'puts [format "{kind} {clock} {port} %.4f" [expr {{[$end slack] * 1e12}}]]',
         ]
     return "\n".join(lines) + "\n"
 
 
 def check_liberty(args, work, mode, corner, names, declared):
     library = args.views / f"sbc_{mode}_{corner}.lib"
-    first = library.read_text().splitlines()[0]
-    check(first.startswith("/* generated by "), f"{library.name} first line: {first}")
+    early = args.views / f"sbc_{mode}_{corner}_early.lib"
+    for view in (library, early):
+        first = view.read_text().splitlines()[0]
+        check(first.startswith("/* generated by "), f"{view.name} first line: {first}")
     sdc_text = (args.views / f"{mode}.sdc").read_text()
     sdc = work / f"{mode}.sdc"
     sdc.write_text("\n".join(line for line in sdc_text.splitlines() if not line.startswith("set_driving_cell")) + "\n")
@@ -417,36 +429,37 @@ def check_liberty(args, work, mode, corner, names, declared):
     generated = None
     for line in text.splitlines():
         words = line.split()
-        if words[:1] == ["input"]:
-            inputs.append((words[1], words[2], float(words[3]), float(words[4]), words[5]))
-        elif words[:1] == ["output"]:
-            outputs.append((words[1], words[2], float(words[3]), float(words[4]), float(words[5]), words[6]))
+        if words[:1] in (["input"], ["hold_input"]):
+            inputs.append((words[0], words[1], words[2], float(words[3]), float(words[4]), words[5]))
+        elif words[:1] in (["output"], ["hold_output"]):
+            outputs.append((words[0], words[1], words[2], float(words[3]), float(words[4]), float(words[5]), words[6]))
         elif words[:1] == ["generated"]:
             generated = int(words[1])
-    if not inputs or not outputs or generated is None:
-        raise RuntimeError(f"flat {mode} {corner}: no input or output path, see {work}/flat_{mode}_{corner}.log")
+    kinds = {entry[0] for entry in inputs + outputs}
+    if kinds != {"input", "output", "hold_input", "hold_output"} or generated is None:
+        raise RuntimeError(f"flat {mode} {corner}: only {sorted(kinds)} of the four path kinds, see {work}/flat_{mode}_{corner}.log")
     constraints, clocks = wrapper_constraints(sdc_text)
-    script = wrapper_script(library, wrapper_netlist(work, names, declared), constraints, inputs, outputs)
+    script = wrapper_script(library, early, wrapper_netlist(work, names, declared), constraints, inputs, outputs)
     (work / f"wrapper_{mode}_{corner}.tcl").write_text(script)
     text = run(["sta", "-no_init", "-no_splash", "-exit", str(work / f"wrapper_{mode}_{corner}.tcl")],
                work / f"wrapper_{mode}_{corner}.log")
     model = {}
     for line in text.splitlines():
         words = line.split()
-        if words[:1] in (["input"], ["output"]):
+        if words[:1] in (["input"], ["output"], ["hold_input"], ["hold_output"]):
             model[(words[0], words[1], words[2])] = float(words[3])
     results = []
-    for kind, entries in (("input", inputs), ("output", outputs)):
+    for direction, entries in (("input", inputs), ("output", outputs)):
         for entry in entries:
-            clock, port, slack = entry[:3]
-            path = f"{port} -> {entry[4]}" if kind == "input" else f"{entry[5]} -> {port}"
+            kind, clock, port, slack = entry[:4]
+            path = f"{port} -> {entry[5]}" if direction == "input" else f"{entry[6]} -> {port}"
             found = model.get((kind, clock, port))
             if found is None:
-                results.append((False, f"{mode} {corner} {kind:6} {clock:8} {path}: no path in the model"))
+                results.append((False, f"{mode} {corner} {kind:11} {clock:8} {path}: no path in the model"))
                 continue
             difference = found - slack
             results.append((abs(difference) <= TOLERANCE_PS,
-                            f"{mode} {corner} {kind:6} {clock:8} flat {slack:9.2f} ps  model {found:9.2f} ps  "
+                            f"{mode} {corner} {kind:11} {clock:8} flat {slack:9.2f} ps  model {found:9.2f} ps  "
                             f"difference {difference:+6.2f}  {path}"))
     results.append((generated == 0, f"{mode} {corner} input paths into generated clocks' registers, which the model "
                                     f"has no arc for: {generated}"))

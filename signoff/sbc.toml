@@ -157,7 +157,8 @@ scheme = "qualified"
 from = ["frame_lengths"]
 reason = "length FIFO words, read on link_clk only behind the synchronized Gray write pointer of the length FIFO"
 
-# hand-off views: the committed LEF and Liberty equal the ones that make views builds from the final layout
+# hand-off views: the committed LEF and Liberty, with the Liberty models' early views, equal the ones that make views
+# builds from the final layout
 [[rebuilt]]
 committed = "views/sbc.lef"
 built = "build/sbc/views/sbc.lef"
@@ -177,3 +178,19 @@ built = "build/sbc/views/sbc_shift_ss.lib"
 [[rebuilt]]
 committed = "views/sbc_shift_ff.lib"
 built = "build/sbc/views/sbc_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/sbc_func_ss_early.lib"
+built = "build/sbc/views/sbc_func_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/sbc_func_ff_early.lib"
+built = "build/sbc/views/sbc_func_ff_early.lib"
+
+[[rebuilt]]
+committed = "views/sbc_shift_ss_early.lib"
+built = "build/sbc/views/sbc_shift_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/sbc_shift_ff_early.lib"
+built = "build/sbc/views/sbc_shift_ff_early.lib"

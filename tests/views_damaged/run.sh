@@ -1,7 +1,8 @@
 #!/bin/bash
 # the views' read-back must fail on damaged views: a copy of the built views with one LEF pin renamed, one GDS pin
-# label moved off its pin, and the setup checks of the func SS model made 20 ps larger; passes only if
-# scripts/check_views.py fails on each of the three, and on nothing else
+# label moved off its pin, the setup checks of the func SS model made 20 ps larger, and the func FF early view given
+# the func SS early view's delays (a fast view with the slow delays, which hides hold misses at a top); passes only if
+# scripts/check_views.py fails on each of the four, and on nothing else
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 views=${1:-$root/build/sbc/views}
@@ -53,16 +54,26 @@ if not changed:
 open(sys.argv[1], "w").write("\n".join(lines))
 PY
 
+# early view: the func FF one holds the func SS one's tables under its own name
+sed 's/^library (sbc_func_ss_early) {$/library (sbc_func_ff_early) {/' "$out/views/sbc_func_ss_early.lib" \
+    > "$out/views/sbc_func_ff_early.lib"
+grep -q '^library (sbc_func_ff_early) {$' "$out/views/sbc_func_ff_early.lib"
+
 status=0
-python3 scripts/check_views.py --views "$out/views" --work "$out/work" --layout "$layout" --case func_ss \
+python3 scripts/check_views.py --views "$out/views" --work "$out/work" --layout "$layout" --case func_ss --case func_ff \
     > "$out/check.log" 2>&1 || status=$?
 cat "$out/check.log"
 failed=$(grep -c '^FAIL' "$out/check.log" || true)
 lef=$(grep -c '^FAIL .*signal pins against .*not in the netlist: adc_valid_damaged' "$out/check.log" || true)
 gds=$(grep -c '^FAIL .*adc_valid (no pin shape under the label)' "$out/check.log" || true)
-lib=$(grep -c '^FAIL func ss input .*core_clk' "$out/check.log" || true)
-echo "views_damaged: check_views exit $status, $failed failed lines; lef $lef, gds $gds, func ss model $lib"
-if [ "$status" -ne 0 ] && [ "$lef" -ge 1 ] && [ "$gds" -ge 1 ] && [ "$lib" -ge 1 ]; then
+lib=$(grep -c '^FAIL func ss input ' "$out/check.log" || true)
+early=$(grep -c '^FAIL func ff hold_' "$out/check.log" || true)
+early_output=$(grep -c '^FAIL func ff hold_output ' "$out/check.log" || true)
+other=$((failed - lef - gds - lib - early))
+echo "views_damaged: check_views exit $status, $failed failed lines; lef $lef, gds $gds, func ss model $lib," \
+    "func ff early view $early ($early_output at outputs), other $other"
+if [ "$status" -ne 0 ] && [ "$lef" -ge 1 ] && [ "$gds" -ge 1 ] && [ "$lib" -ge 1 ] && [ "$early_output" -ge 1 ] \
+    && [ "$other" -eq 0 ]; then
     echo "views_damaged: PASS, the read-back failed on each damaged view"
 else
     echo "views_damaged: FAIL"
