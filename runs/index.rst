@@ -217,6 +217,16 @@ Layout runs in order. Times are at SS after the stage named, with 5% OCV, 10% on
      - 0
      - 22,965 at 54%
      - ``r08-eco-fix.rst``
+   * - r09
+     - same
+     - every stage from an empty build folder on a replaced machine (``make finish``, 113 minutes), the views, ``make signoff``
+     - +31.5 (flow, SS alone)
+     - 0
+     - shift +5.9, func +9.9 (flow, FF alone)
+     - —
+     - 0
+     - 22,965 at 54%
+     - ``r09-from-empty.rst``
 
 Function runs of the sign-off command:
 
@@ -283,6 +293,10 @@ Function runs of the sign-off command:
      - ``--release``, every check, on the final layout of run r08
      - SIGNOFF PASS: 30 pass, four not applicable, record equal to ``runs/signoff.csv``
      - ``r08-eco-fix.rst``, ``r08-release.txt``
+   * - sbc (r09)
+     - every check, ``--record``, in ``make signoff`` at commit 75927ec with a build folder begun empty
+     - SIGNOFF PASS: 29 pass, five not applicable, ``rebuilt`` 9 of 9; ``runs/signoff.csv`` written equal to r08's
+     - ``r09-from-empty.rst``, ``r09-signoff.txt``
 
 Probes:
 
@@ -297,3 +311,7 @@ Probes:
      - each stage from the tree to the finish run again from its saved input; placement at 8 threads, timed
      - identical databases at every stage run, the three detailed routes at 12 threads included; placement 32 minutes at 8 threads, 31 of them in global placement, 24 of those for timing driving
      - ``p01-repeatability.rst``
+   * - p02
+     - hold paths in the views' read-back; an early view of each Liberty model for ``read_liberty -min``
+     - the models alone were up to 23.5 ps late on output hold (``scan_out[7]``, ``shift`` SS); with the early views every hold line within 0.45 ps; the damaged-views test fails on an FF early view with SS delays
+     - ``p02-views-early.rst``

@@ -31,7 +31,8 @@ failures = []
 
 
 def check(passed, message):
-    print(f"{'ok  ' if passed else 'FAIL'} {message}")
+    # one write per line, since the liberty cases check from worker threads
+    print(f"{'ok  ' if passed else 'FAIL'} {message}\n", end="", flush=True)
     if not passed:
         failures.append(message)
 

@@ -64,7 +64,9 @@ python3 scripts/check_views.py --views "$out/views" --work "$out/work" --layout 
     > "$out/check.log" 2>&1 || status=$?
 cat "$out/check.log"
 failed=$(grep -c '^FAIL' "$out/check.log" || true)
-lef=$(grep -c '^FAIL .*signal pins against .*not in the netlist: adc_valid_damaged' "$out/check.log" || true)
+# the renamed pin fails the port match and the edge check
+lef=$(grep -c -E '^FAIL (.*signal pins against .*not in the netlist: adc_valid_damaged|each pin on its group.s edge; not: adc_valid_damaged )' \
+    "$out/check.log" || true)
 gds=$(grep -c '^FAIL .*adc_valid (no pin shape under the label)' "$out/check.log" || true)
 lib=$(grep -c '^FAIL func ss input ' "$out/check.log" || true)
 early=$(grep -c '^FAIL func ff hold_' "$out/check.log" || true)
