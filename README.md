@@ -10,12 +10,12 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-**`sbc` is signed off: the sign-off command gave SIGNOFF PASS on run r08** (`runs/r08-eco-fix.rst`, console in `runs/r08-signoff.txt`), with every check passing or not applicable and the pending list empty, and every one of the project's own checks passed on the same layout. The RTL is frozen at commit dd3a2b4. The run was `make signoff SIGNOFF_J=10` in a clean checkout of commit bdf66e2, whose build folder held the databases that `make finish` of run r07 had built from an empty build folder and the files that the `eco_fix` stage of run r08 had added (run in a folder of its own with the committed scripts and put in with its stamp); every stage's input stamp matched the committed scripts, so `make` rebuilt nothing before the views and the sign-off. `make signoff` from an empty build folder, about eight hours on this machine, has not been run on this flow; run p01 (`runs/p01-repeatability.rst`) ran every stage from the tree to the finish again from its saved input, the three detailed routes at 12 threads included, and got identical databases; the stages before the tree had matched byte for byte in run r04e's clean rebuild. The figures below are from the sign-off run on r08 unless a row names another run.
+**`sbc` is signed off: `make signoff` with a build folder begun empty gave SIGNOFF PASS (run r09, commit 75927ec, `runs/r09-from-empty.rst`, console in `runs/r09-signoff.txt`)**, with every check passing or not applicable and the pending list empty, and every one of the project's own checks and the views' read-back passed on the same layout. In a clean clone on a replaced machine, `make finish` built every stage from an empty folder in 113 minutes (at commit b03ad5b, whose flow before the views is the same in content), then `make views` and `make signoff` ran at commit 75927ec in that folder; nothing was kept from an earlier run. The layout and figures are run r08's again: the sign-off command's `rebuilt` check found the LEF and the four Liberty models equal byte for byte to r08's committed ones, and its `--record` wrote `runs/signoff.csv` equal to r08's in all 14 figures. The RTL is frozen at commit dd3a2b4. The figures below are from the sign-off runs on r08 and r09, which agree, unless a row names another run.
 
 | Closed | Open |
 |---|---|
-| SIGNOFF PASS on r08: 29 checks pass, frozen, antenna, levels, faults and record not applicable, nothing pending; figures in `runs/signoff.csv`. The release run (`--release`) also gave SIGNOFF PASS: 30 checks, `record` among them | `make signoff` from an empty build folder: not run (about eight hours); each stage after the tree repeats from its saved input (`runs/p01-repeatability.rst`) |
-| setup and hold in `func` and `shift` at SS, TT and FF (worst setup +31.5 ps, worst hold +5.9 ps), clock slew 46.3 ps at TT, slew, capacitance, fanout and port buffers, IR drop 1.98% and 2.05% | CI time: 59 minutes in the last landing's CI (aim 20), bounded by timing-driven global placement and by the mutants (`runs/p01-repeatability.rst`) |
+| SIGNOFF PASS from an empty build folder (r09) and on r08: 29 checks pass, frozen, antenna, levels, faults and record not applicable, nothing pending; figures in `runs/signoff.csv`. The release run (`--release`) gave SIGNOFF PASS on r08 (30 checks, `record` among them); not repeated at 75927ec | CI time: 59 minutes in the last timed CI (aim 20), bounded by timing-driven global placement and by the mutants (`runs/p01-repeatability.rst`) |
+| setup and hold in `func` and `shift` at SS, TT and FF (worst setup +31.5 ps, worst hold +5.9 ps), clock slew 46.3 ps at TT, slew, capacitance, fanout and port buffers, IR drop 1.98% and 2.05% | the early views are checked on each port clock's worst hold path, not on every output (`runs/p02-views-early.rst`) |
 | specification, interface, review table (`doc/`), RTL freeze | |
 | bit-exact reference model and case files | |
 | RTL of every unit, nine SRAMs behind wrappers | |
@@ -23,20 +23,20 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 | coverage 95.8% and 93.6%, mutants 30 of 30 and 20 of 20 by the design's own bench | |
 | by the project's own checks on r08: core_clk insertion at SS at its latest register 334.4 ps (350), div2 377.1 and div4 324.0 (420), skew in each domain at SS and FF (core 63.9 at SS), core to div2 skew at the crossing registers 57.4 ps at SS and 40.4 at FF (80) | |
 | eight scan chains of 2,031 or 2,032 flip-flops, shift simulation through all eight, four-state reset and divider phase simulations; room in front of every SRAM's pins | |
-| hand-off views built by `make views` from r08's final layout, committed LEF and Liberty, read back by `make check-views` (Liberty within 0.35 ps of the flat layout) | |
+| hand-off views built by `make views` (r09, equal to r08's), committed LEF, Liberty and early Liberty, read back by `make check-views` with setup and hold paths (within 0.45 ps of the flat layout); output hold in the models alone was up to 23.5 ps optimistic, fixed by the early views (`runs/p02-views-early.rst`) | |
 
 ## Release 1.0
 
-**Release 1.0 is signed off.** It is the design of commit bdf66e2 (the RTL of dd3a2b4, the flow, the constraints and the committed views; later commits change records and documents only), with run r08's layout and views. The sign-off command's release run (`signoff run signoff/sbc.toml --release --out build/signoff/release -j 4`, console in `runs/r08-release.txt`) gave SIGNOFF PASS on r08: 30 checks pass, frozen, antenna, levels and faults are not applicable, nothing is open, and its `record` check held all 14 figures equal to `runs/signoff.csv`. Release 1.0 was first declared on run r07 (commit d292d64), which was not signed off.
+**Release 1.0 is signed off.** It is the design of commit bdf66e2 (the RTL of dd3a2b4, the flow, the constraints and the committed views; later commits change records and documents, and 75927ec adds the early Liberty views and the read-back's hold paths without changing the layout or any other view), with run r08's layout and views. The sign-off command's release run (`signoff run signoff/sbc.toml --release --out build/signoff/release -j 4`, console in `runs/r08-release.txt`) gave SIGNOFF PASS on r08: 30 checks pass, frozen, antenna, levels and faults are not applicable, nothing is open, and its `record` check held all 14 figures equal to `runs/signoff.csv`. Release 1.0 was first declared on run r07 (commit d292d64), which was not signed off.
 
 - Signed off by the sign-off command on r08: every check (29 pass; frozen, antenna, levels, faults and record not applicable), with nothing pending.
 - Met by the project's own checks on r08's final layout (`make own-checks`): insertion delay at SS at the latest register (core_clk 334.4 ps against 350, div2_clk 377.1 and div4_clk 324.0 against 420), skew within 80 ps in every domain at SS and FF, core to divided skew at the crossing registers (57.4 ps at SS and 40.4 at FF for div2, 0.8 and 1.1 for div4), utilization, SLVT share 20.7% of 156,255 cells, the M7 reservation, the room in front of each SRAM's pins, eight balanced chains shifted with no error, the four-state reset and the divider phase simulations.
-- Open: `make signoff` from an empty build folder (about eight hours on this machine; every stage after the tree was shown to repeat from its saved input, `runs/p01-repeatability.rst`); CI at 59 minutes against an aim of 20, bounded by timing-driven global placement and by the mutants.
-- Views delivered, built by `make views` from r08's final layout into `build/sbc/views/`: the GDS (`sbc.gds`), the LEF abstract (`sbc.lef`, M7 reserved stripes open, VDD and VSS on M8 and M9), Liberty for `func` and `shift` at SS and FF (`sbc_func_ss.lib`, `sbc_func_ff.lib`, `sbc_shift_ss.lib`, `sbc_shift_ff.lib`), the netlist without and with supply pins (`sbc.v`, `sbc_power.v`), SPEF at SS, TT and FF, and the SDC of each mode. The LEF and the Liberty files are committed under `views/`, and the sign-off command's `rebuilt` check held them equal to the ones built. `make check-views` read every view back with no failure, each Liberty model within 0.35 ps of the flat layout's slack on its worst port paths (tolerance 2 ps), and `tests/views_damaged` shows it failing on a damaged LEF, GDS and Liberty model. How to use them is in `doc/integration.rst`.
+- Open: CI at 59 minutes against an aim of 20, bounded by timing-driven global placement and by the mutants. `make signoff` from an empty build folder, open at the release, has since passed (run r09). After the release, commit 75927ec added an early view of each Liberty model (below); the release run was not repeated on it.
+- Views delivered, built by `make views` from r08's final layout into `build/sbc/views/`: the GDS (`sbc.gds`), the LEF abstract (`sbc.lef`, M7 reserved stripes open, VDD and VSS on M8 and M9), Liberty for `func` and `shift` at SS and FF (`sbc_func_ss.lib`, `sbc_func_ff.lib`, `sbc_shift_ss.lib`, `sbc_shift_ff.lib`) and, since commit 75927ec, an early view of each for a top's hold checks (`sbc_*_early.lib`, read with `read_liberty -min`), the netlist without and with supply pins (`sbc.v`, `sbc_power.v`), SPEF at SS, TT and FF, and the SDC of each mode. The LEF and the Liberty files are committed under `views/`, and the sign-off command's `rebuilt` check held them equal to the ones built. `make check-views` read every view back with no failure, each Liberty model with its early view within 0.45 ps of the flat layout's slack on its worst setup and hold port paths (tolerance 2 ps, run r09), and `tests/views_damaged` shows it failing on a damaged LEF, GDS and Liberty model and on an FF early view with the SS delays. Without the early views a top would see hold at the block's outputs up to 23.5 ps better than the layout (`scan_out[7]` in `shift` at SS, `runs/p02-views-early.rst`). How to use them is in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from run r08 on the RTL of commit dd3a2b4 and the flow of commit bdf66e2 (`runs/r08-eco-fix.rst`): the sign-off command's whole run on its final layout (`build/signoff/sbc`, console in `runs/r08-signoff.txt`, figures in `runs/signoff.csv`), and the project's own scripts on the same layout in the same `make signoff`. Runs are described in `runs/`.
+Figures come from run r08 on the RTL of commit dd3a2b4 and the flow of commit bdf66e2 (`runs/r08-eco-fix.rst`), and run r09 (commit 75927ec, build folder begun empty, `runs/r09-from-empty.rst`) gave the same layout and the same sign-off figures: the sign-off command's whole run on its final layout (`build/signoff/sbc`, console in `runs/r08-signoff.txt`, figures in `runs/signoff.csv`), and the project's own scripts on the same layout in the same `make signoff`. Runs are described in `runs/`.
 
 | Target (specification) | Bar | Measured | Run |
 |---|---|---|---|
@@ -61,7 +61,7 @@ Figures come from run r08 on the RTL of commit dd3a2b4 and the flow of commit bd
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 caught by the design's own bench alone | r08, sign-off `mutants` |
 | control outputs after reset (four-state) | none unknown | 0 of 649 samples | r08, `tests/reset_x` |
 | divided clocks after reset | same phase every time | 596 resets, rise together 1 core cycle after release, 8 of 8 start phases | r08, `tests/divider_phase` |
-| hand-off views | LEF, Liberty per mode and corner, GDS, netlists, SPEF, SDC | built from r08's final layout and read back, the Liberty models within 0.35 ps of the flat layout (tolerance 2 ps) | r08, `make views`, `make check-views` |
+| hand-off views | LEF, Liberty per mode and corner, GDS, netlists, SPEF, SDC | built from the final layout and read back, the Liberty models with their early views within 0.45 ps of the flat layout on setup and hold (tolerance 2 ps) | r09, `make views`, `make check-views` |
 
 ## Building and testing
 
@@ -71,7 +71,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the reference model and its case files, runs the sign-off command on the sources (`signoff run signoff/sbc.toml --only lock,design,bench,coverage,mutants`, at `-j 8`), the divider phase and four-state reset simulations, the flow through global placement and scan stitching with its own checks, `signoff run --early` on the placed database, and the floorplan and scan script. The parts run side by side (`make -j 5`). The last landing's CI run passed in 3,512 s (59 minutes); a clean clone of commit 6ad397f with the same Makefile had run `.ci/run` with an empty HOME in 4,283 s beside r08's ECO stage on this machine. With the function checks at `-j 8` the mutants took 2,247 s (3,580 at `-j 4` in r07's CI); the layout part bounds CI: synthesis 5 minutes, floorplan and grid 4, placement 45 at 4 threads, stitching 8 and its checks 9. The aim of 20 minutes is not met. Placement at 8 threads took 32 minutes, nearly all of it in global placement at 1.4 cores on average, so threads do not shorten it, and its timing-driven mode takes about 24 of its 30 minutes; without it the placement missed the clock by 879 ps (`runs/p01-repeatability.rst`); the mutants alone take about 300 core-minutes. Neither has been cut, since that would weaken a check or check a placement that the flow does not build.
 
-`make place`, `make cts`, `make route`, `make eco`, `make eco_fix` and `make finish` build the layout stage by stage under `build/sbc/`, each from the previous stage's saved database, and a stage is redone when its inputs' content changes. The ECO stage plans the tree trims on the routed layout in a session for each mode, repairs hold in `func` and then in `shift` at FF to a 15 ps margin, and routes the block again. The `eco_fix` stage extracts that layout in a session of its own, upsizes crossing-leaf buffers of more than 20 registers, moves scan-enable loads that lie more than 60 um from their leaf buffer to a near leaf, repairs `shift` hold at SS and FF to a 10 ps margin, routes every net again in detail from its guides, and reports each mode at SS and FF as the sign-off command reads them. `make finish` fills the block and writes the final database, DEF and GDS. `make views` builds the hand-off views from the final database and reads them back (`make check-views`; `make check-views-damaged` shows the read-back failing on damaged copies). `make signoff` rebuilds everything from a clean checkout to the views, runs the whole sign-off with `--record`, then `make own-checks` (the floorplan and clock scripts on the final database at SS and FF, the scan shift simulation, and the four-state reset and divider phase simulations) and `make check-views`. In run r08, `make signoff` with the layout already built took 140 minutes: the sign-off command 120 at `-j 10`, then the own checks and the views' read-back 20. In run r07, `make finish` took 233 minutes from an empty build folder (placement 41, routing 64 and the ECO 80 at 12 threads), the views 10 at `make -j 8`, the function checks of the sign-off command 64 at `-j 3` beside the layout, and the own checks about 20; in run r08 the `eco_fix` stage took about 70 minutes (extraction 10, repair 17, detailed route 39 with its pin access) and the finish 12.
+`make place`, `make cts`, `make route`, `make eco`, `make eco_fix` and `make finish` build the layout stage by stage under `build/sbc/`, each from the previous stage's saved database, and a stage is redone when its inputs' content changes. The ECO stage plans the tree trims on the routed layout in a session for each mode, repairs hold in `func` and then in `shift` at FF to a 15 ps margin, and routes the block again. The `eco_fix` stage extracts that layout in a session of its own, upsizes crossing-leaf buffers of more than 20 registers, moves scan-enable loads that lie more than 60 um from their leaf buffer to a near leaf, repairs `shift` hold at SS and FF to a 10 ps margin, routes every net again in detail from its guides, and reports each mode at SS and FF as the sign-off command reads them. `make finish` fills the block and writes the final database, DEF and GDS. `make views` builds the hand-off views from the final database and reads them back (`make check-views`; `make check-views-damaged` shows the read-back failing on damaged copies). `make signoff` rebuilds everything from a clean checkout to the views, runs the whole sign-off with `--record`, then `make own-checks` (the floorplan and clock scripts on the final database at SS and FF, the scan shift simulation, and the four-state reset and divider phase simulations) and `make check-views`. In run r09, `make signoff` from an empty build folder took about 3 hours 20 minutes on this machine: `make finish` 113 minutes, the views about 9 at `make -j 5`, the sign-off command 69 at `-j 10`, the own checks and the read-back 11. In run r08, `make signoff` with the layout already built took 140 minutes: the sign-off command 120 at `-j 10`, then the own checks and the views' read-back 20. In run r07, `make finish` took 233 minutes from an empty build folder (placement 41, routing 64 and the ECO 80 at 12 threads), the views 10 at `make -j 8`, the function checks of the sign-off command 64 at `-j 3` beside the layout, and the own checks about 20; in run r08 the `eco_fix` stage took about 70 minutes (extraction 10, repair 17, detailed route 39 with its pin access) and the finish 12.
 
 Tools the project needs, all used where they are installed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU Make, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (its LEF, Liberty and GDS are read in place and never copied).
 
