@@ -10,6 +10,7 @@
   "rtl/sbc_clocks.v",
   "rtl/sbc_clocks_delay.v",
   "rtl/sbc_history.v",
+  "rtl/sbc_leaf_gate.v",
   "rtl/sbc_packer.v",
   "rtl/sbc_quant.v",
   "rtl/sbc_quant_lane.v",

@@ -263,6 +263,7 @@ module sbc (
     );
 
     sbc_history u_history (
+        .scan_en(scan_en),
         .core_root(core_root),
         .core_reset(core_reset),
         .history_write(history_write),
@@ -280,6 +281,7 @@ module sbc (
     );
 
     sbc_window u_window (
+        .scan_en(scan_en),
         .core_root(core_root),
         .window_clk(window_clk),
         .core_reset(core_reset),
@@ -340,6 +342,7 @@ module sbc (
     );
 
     sbc_scale u_scale (
+        .scan_en(scan_en),
         .div2_root(div2_root),
         .div2_reset(div2_reset),
         .band_valid(band_valid),
@@ -363,6 +366,7 @@ module sbc (
     );
 
     sbc_alloc u_alloc (
+        .scan_en(scan_en),
         .div2_root(div2_root),
         .div2_reset(div2_reset),
         .div4_launch_div2(div4_launch_div2),
@@ -478,6 +482,7 @@ module sbc (
     );
 
     sbc_stream u_stream (
+        .scan_en(scan_en),
         .link_root(link_root),
         .link_reset(link_reset),
         .div4_root(div4_root),

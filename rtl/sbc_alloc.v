@@ -1,5 +1,6 @@
 module sbc_alloc (
     input              div2_root,
+    input              scan_en,
     input              div2_reset,
     input              div4_launch_div2,
 
@@ -149,6 +150,7 @@ module sbc_alloc (
     );
 
     sbc_ram_1p256x34 u_map_ram (
+        .test_enable  (scan_en),
         .clk        (div2_root),
         .enable     (token_go | map_go),
         .write      (map_go & map_write),

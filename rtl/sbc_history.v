@@ -1,5 +1,6 @@
 module sbc_history (
     input             core_root,
+    input             scan_en,
     input             core_reset,
     input             history_write,
     input             history_write_select,
@@ -19,6 +20,7 @@ module sbc_history (
     wire [63:0] read_data1;
 
     sbc_ram_2p128x64 u_hist_ram0 (
+        .test_enable  (scan_en),
         .write_clk    (core_root),
         .write_enable (history_write & ~history_write_select),
         .write_addr   (history_write_address),
@@ -31,6 +33,7 @@ module sbc_history (
     );
 
     sbc_ram_2p128x64 u_hist_ram1 (
+        .test_enable  (scan_en),
         .write_clk    (core_root),
         .write_enable (history_write & history_write_select),
         .write_addr   (history_write_address),

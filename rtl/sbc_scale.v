@@ -1,5 +1,6 @@
 module sbc_scale (
     input              div2_root,
+    input              scan_en,
     input              div2_reset,
 
     input              band_valid,
@@ -295,6 +296,7 @@ module sbc_scale (
     // a write takes the port from a read of the same SRAM. the quantizer finishes
     // a frame's reads before the frame after next starts writing there.
     sbc_ram_1p256x32 u_band_ram0 (
+        .test_enable  (scan_en),
         .clk        (div2_root),
         .enable     (write0 | read0),
         .write      (write0),
@@ -304,6 +306,7 @@ module sbc_scale (
     );
 
     sbc_ram_1p256x32 u_band_ram1 (
+        .test_enable  (scan_en),
         .clk        (div2_root),
         .enable     (write1 | read1),
         .write      (write1),

@@ -1,5 +1,6 @@
 module sbc_stream (
     input  wire          link_root,
+    input  wire          scan_en,
     input  wire          link_reset,
     input  wire          div4_root,
 
@@ -143,6 +144,7 @@ module sbc_stream (
     wire frame_end = m_axis_tvalid && m_axis_tready && m_axis_tlast;
 
     sbc_ram_2p128x64 u_obuf_ram0 (
+        .test_enable  (scan_en),
         .write_clk    (div4_root),
         .write_enable (obuf_write_enable & ~obuf_write_address[7]),
         .write_addr   (obuf_write_address[6:0]),
@@ -155,6 +157,7 @@ module sbc_stream (
     );
 
     sbc_ram_2p128x64 u_obuf_ram1 (
+        .test_enable  (scan_en),
         .write_clk    (div4_root),
         .write_enable (obuf_write_enable & obuf_write_address[7]),
         .write_addr   (obuf_write_address[6:0]),

@@ -1,5 +1,6 @@
 module sbc_window (
     input              core_root,
+    input              scan_en,
     input              window_clk,
     input              core_reset,
     input              div2_launch,
@@ -320,6 +321,7 @@ module sbc_window (
     end
 
     sbc_ram_1p128x64 u_coef_ram0 (
+        .test_enable  (scan_en),
         .clk        (core_root),
         .enable     (coef_ram_enable[0]),
         .write      (coef_ram_write[0]),
@@ -329,6 +331,7 @@ module sbc_window (
     );
 
     sbc_ram_1p128x64 u_coef_ram1 (
+        .test_enable  (scan_en),
         .clk        (core_root),
         .enable     (coef_ram_enable[1]),
         .write      (coef_ram_write[1]),
