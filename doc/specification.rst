@@ -369,6 +369,26 @@ Modes
 
 In ``func`` the test muxes pass the functional clocks. In ``shift``, with ``test_mode`` and ``scan_en`` high, every root (core, div2, div4, link, hclk) selects ``scan_clk`` and the dividers are bypassed. The scan input of each divided test mux is taken from the core root through a delay cell that matches the divider's clock-to-output, so that shift keeps the offsets between trees that ``func`` has.
 
+Clock gating
+^^^^^^^^^^^^
+
+Two kinds of clock gate are used, both built on the kit's ICG cell with ``scan_en`` as the test enable, so that every register and every SRAM clock runs in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Place in the tree
+   * - bank gates (window, transform)
+     - frame occupancy from the schedule, resampled by a core_clk flop beside the gate
+     - at the core root, each driving a tree of its own
+   * - SRAM clock gates, one per SRAM port (13)
+     - that port's own access enable: ``enable`` of a single-port SRAM, ``write_enable`` and ``read_enable`` of a two-port register file
+     - in the place of a leaf buffer beside the SRAM, driven from the net above the nearest leaf
+
+The SRAM clock gates take their enable in the cycle before the edge that they pass, from the same registers that drive the SRAM's enable pins, with no resampling flop. A port whose enable is low at an edge ignores that edge, so the gate changes no read or write. The kit's SRAM models charge energy on every clock edge whatever the enables do, which is why the gates are there. The gate is the RTL's ``sbc_leaf_gate`` (ICGx1 RVT), and the tree stage swaps each to the SLVT drive whose clock-to-output delay at its load is nearest that of a BUFx4 SLVT leaf buffer, so that each SRAM keeps the clock arrival that its input hold repair assumes.
+
 Latency plan
 ^^^^^^^^^^^^
 

@@ -106,16 +106,20 @@ puts [format "clock cells %d placed at %.1f %.1f um" [llength $cluster] [expr {$
 detailed_placement
 check_placement
 
-# the rams and the dividers stay off the tree builder's sinks
-# rams would get a macro tree of their own, and dividers clocked at a leaf would delay every divided tree
+# the ram gates and the dividers stay off the tree builder's sinks
+# a ram gate would get a macro tree of its own, and dividers clocked at a leaf would delay every divided tree
 set held {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            lappend held [list ram $iterm [$iterm getNet]]
-            $iterm disconnect
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set gate [[driver_of [$iterm getNet]] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "ram clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
         }
+        set gate_clock [$gate findITerm CLK]
+        lappend held [list ram $gate_clock [$gate_clock getNet] $iterm]
+        $gate_clock disconnect
     }
 }
 foreach inst [list [lindex $div2_path 0] [lindex $div4_path 0]] {
@@ -231,15 +235,15 @@ proc leaf_nets {root} {
     }
 }
 
-# dividers and gates back at the root, rams on the leaf net of their own tree nearest the clock pin
-set ram_buffers 0
+# dividers and bank gates back at the root, ram gates on the leaf net of their own tree nearest the ram's clock pin
+set ram_gates {}
 foreach entry $held {
-    lassign $entry kind iterm root
+    lassign $entry kind iterm root ram_pin
     if {$kind in {divider gate}} {
         $iterm connect $root
         continue
     }
-    lassign [$iterm getAvgXY] found x y
+    lassign [$ram_pin getAvgXY] found x y
     set best $root
     set best_distance inf
     foreach net [leaf_nets $root] {
@@ -251,20 +255,15 @@ foreach entry $held {
             set best_distance $distance
         }
     }
-    # on a buffer of its own beside the ram, driven from the net above that leaf: on the leaf itself a ram took it
-    # over the fanout limit and clocked the ram after the registers that drive its inputs (hold at FF -7.3 ps on 27
-    # ram inputs in the sign-off run of r04)
-    # (by odb: insert_buffer takes a single load only once parasitics are estimated)
+    # the gate stands in a leaf buffer's place beside the ram, driven from the net above that leaf: on the leaf
+    # itself a ram took it over the fanout limit and clocked the ram after the registers that drive its inputs (hold
+    # at FF -7.3 ps on 27 ram inputs in the sign-off run of r04)
     set parent [[[[driver_of $best] getInst] findITerm A] getNet]
-    set name clock_ram_[incr ram_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set gate [$iterm getInst]
+    $iterm connect $parent
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend ram_gates [list $gate $ram_pin]
 }
 
 # the tree builder moves each root driver to its tree's top buffer: muxes and gates go back beside the pin
@@ -406,6 +405,47 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_tree_latency ss
+
+# ram gates matched to a leaf buffer
+# each gate takes the drive whose clock-to-output delay at SS, at its own load, is nearest a BUFx4 slvt leaf buffer's
+# there, so that the ram keeps the clock arrival that its input hold repair was built around
+proc rise_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+set db [ord::get_db]
+foreach entry $ram_gates {
+    lassign $entry gate ram_pin
+    set clock_pin [$gate findITerm CLK]
+    set gated_net [$ram_pin getNet]
+    set reference [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] clock_gate_reference]
+    set reference_net [odb::dbNet_create $block clock_gate_reference_net]
+    $reference_net setSigType CLOCK
+    lassign [$gate getLocation] x y
+    $reference setLocation $x $y
+    $reference setPlacementStatus PLACED
+    [$reference findITerm A] connect [$clock_pin getNet]
+    [$reference findITerm Y] connect $reference_net
+    $ram_pin connect $reference_net
+    estimate_parasitics -placement
+    set target [expr {[rise_arrival $ram_pin] - [rise_arrival [$reference findITerm A]]}]
+    $ram_pin connect $gated_net
+    odb::dbInst_destroy $reference
+    odb::dbNet_destroy $reference_net
+    set best ""
+    foreach drive {1 2 3 4 5} {
+        $gate swapMaster [$db findMaster ICGx${drive}_ASAP7_75t_SL]
+        estimate_parasitics -placement
+        set delay [expr {[rise_arrival $ram_pin] - [rise_arrival $clock_pin]}]
+        if {$best eq "" || abs($delay - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $drive $delay]
+        }
+    }
+    lassign $best drive delay
+    $gate swapMaster [$db findMaster ICGx${drive}_ASAP7_75t_SL]
+    puts [format "ram gate %s: ICGx%d slvt %.1f ps, leaf buffer %.1f ps" [$gate getName] $drive $delay $target]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # latency plan
 # the div2 tree, behind its divider, is the latest and has no trim. core_clk's trees and div4 go to 55 ps under its

@@ -18,7 +18,7 @@ set ::clock_tree_built 1
 read_db $build/eco.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-open_bank_gates
+open_clock_gates
 # the layout's parasitics, extracted by flow/eco_fix_extract.tcl, for each corner
 foreach corner $corners {
     read_spef -corner $corner $build/eco_fix_input.spef

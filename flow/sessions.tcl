@@ -1,8 +1,8 @@
-# the bank gates' test enable held at 0 in shift sessions: held at 1, as shift holds it, the gate's timing model
-# passes no rising edge in this timer, and the gated registers were left untimed and out of scan_clk's mean arrival
-# that the port budgets count from
-proc open_bank_gates {} {
-    set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *u_clocks.u_*_gate.*] -filter "name == SE"]
+# every clock gate's test enable held at 0 in shift sessions: held at 1, as shift holds it, the gate's timing model
+# passes no rising edge in this timer, and the gated registers and rams were left untimed and out of scan_clk's mean
+# arrival that the port budgets count from
+proc open_clock_gates {} {
+    set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
 }
 
 # a routed stage under one mode, extracted before the SDC is read: the SDC picks each port budget's reference register
@@ -13,7 +13,7 @@ proc load_extracted {stage sdc} {
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
     if {$sdc eq $::env(SHIFT_SDC_FILE)} {
-        open_bank_gates
+        open_clock_gates
     }
     extract_layout
     read_sdc $sdc

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_db $build/hold_func.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-open_bank_gates
+open_clock_gates
 read_spef $build/hold_func.spef
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -166,7 +166,7 @@ if {$step eq "spef"} {
 set mode $::env(VIEW_MODE)
 set library sbc_${mode}_$corners
 if {$mode eq "shift"} {
-    open_bank_gates
+    open_clock_gates
 }
 set ::clock_tree_built 1
 read_sdc $work/$mode.sdc

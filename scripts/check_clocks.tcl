@@ -74,26 +74,18 @@ foreach clock [all_clocks] {
 puts "dividers left out: [join [dict keys $dividers] {, }]"
 
 # the flops that resample the bank gates' enables are clocked at the root with their gates, and are no sinks either
+# they are left out by name: every other gate's enable comes from ordinary registers, which count in every figure
 set enable_flops {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set source [[$inst findITerm ENA] getNet]
-    while {$source ne "NULL"} {
-        set driver ""
-        foreach iterm [$source getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} break
-        if {[[$driver getMaster] isSequential]} {
-            dict set dividers [$driver getName] 1
-            lappend enable_flops [$driver getName]
-            break
-        }
-        if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} break
-        set source [[$driver findITerm A] getNet]
+foreach pattern {*u_clocks.u_window_gate.enable_sample* *u_clocks.u_transform_gate.enable_sample*} {
+    set found [get_cells -quiet $pattern]
+    if {[llength $found] != 1} {
+        puts "bank gate enable flop $pattern: [llength $found] cells found, one expected"
+        incr misses
+        continue
     }
+    set name [get_full_name [lindex $found 0]]
+    dict set dividers $name 1
+    lappend enable_flops $name
 }
 puts "gate enable flops left out: [join $enable_flops {, }]"
 

@@ -294,7 +294,7 @@ source flow/sessions.tcl
 set_thread_count 1
 read_db {args.layout}
 read_spef {args.views}/sbc_{corner}.spef
-{"open_bank_gates" if mode == "shift" else ""}
+{"open_clock_gates" if mode == "shift" else ""}
 set ::clock_tree_built 1
 read_sdc {sdc}
 set_propagated_clock [all_clocks]
