@@ -36,8 +36,8 @@ Views
      - ``sbc_ss.spef``, ``sbc_tt.spef``, ``sbc_ff.spef``
      - flat timing of the node with the final netlist
    * - constraints
-     - ``func.sdc``, ``shift.sdc``
-     - the block's own modes, as the block was closed against them
+     - ``func_ss.sdc``, ``func_ff.sdc``, ``shift_ss.sdc``, ``shift_ff.sdc``
+     - the block's own modes at SS and FF, as the block was closed against them, for flat timing of the node with the final netlist and the SPEF of the same corner
 
 Each Liberty file is written from the extracted layout with one corner loaded, from the mode's SDC without its driving cells, so that an arc does not count the port's driver twice. The node's flat timing should read the netlist and the SPEF of the same corner. In the sign-off command's reading of r08, hold inside the block has +9.9 ps of slack at FF in ``func`` and +5.9 ps in ``shift`` (+33.9 and +19.2 ps at SS), and flat timing of a node can read a few ps worse than the block alone, so the node's flat timing should be read with the block's netlist and SPEF before the node's hold is signed off.
 
@@ -48,7 +48,18 @@ A Liberty arc has one delay table, and the model's clock-to-output tables come f
 
 Each corner's model and early view are written in a session with that corner alone, so that no view takes another corner's delays; the read-back below fails on an FF early view that carries the SS delays. The early views keep the late transition tables and the same setup and hold checks at the inputs.
 
-The views are read back by ``make check-views``. The LEF's and the GDS's pin names equal the final netlist's ports, every pin lies on the block's edge, and the LEF leaves the reserved M7 stripes open. Each Liberty model with its early view, instanced alone in OpenSTA with the mode's clocks and budgets, gives each port clock's worst port-to-register and register-to-port path, setup and hold alike, within 2 ps of slack of the block's own extracted timing of the same path.
+The delivered SDC is the project's own SDC of the mode as the block's timing reads it, written out by OpenSTA's ``write_sdc`` from the extracted final layout with one corner loaded, and it reads no other file. The project's SDC in ``constraints/`` counts each port budget from the mean clock arrival at the block's registers, through a procedure of the sign-off installation that gives the clock pin of the register nearest that mean as the delay's ``-reference_pin``. The delivered file names that pin, so each port delay is the budget as a plain number against a pin of ``sbc.v``, and the node's flat timing counts it from the same clock arrival as the block's own timing. The register nearest the mean at SS is not the one nearest it at FF, so each corner has its own file, to be read with the SPEF of that corner::
+
+   read_verilog views/sbc.v
+   link_design sbc
+   read_sdc views/func_ss.sdc
+   read_spef views/sbc_ss.spef
+
+Everything else is as in the project's SDC, with every object named in full and the units given as ps and fF; in ``shift`` every clock gate's test enable is held at 0, as the block's own timing holds it, since with the enable at 1 the gates' timing model passes no clock edge. The SDC names pins inside the block and serves flat timing only; a node that reads the Liberty models sets its own budgets at the block's ports.
+
+The views are read back by ``make check-views``. The LEF's and the GDS's pin names equal the final netlist's ports, every pin lies on the block's edge, and the LEF leaves the reserved M7 stripes open. Each Liberty model with its early view, instanced alone in OpenSTA with the mode's clocks and budgets, gives each port clock's worst port-to-register and register-to-port setup path, and the hold slack at every output arc and every input hold check of the model, within 2 ps of the block's own extracted timing of the same port. A port with an arc in the model that is not compared fails the check.
+
+The read-back reads each delivered SDC in plain OpenSTA with ``sbc.v``, the kit's and the SRAMs' Liberty of its corner and the SPEF of that corner. It fails on any warning while the SDC and the SPEF are read, on a command that differs from what the layout's own timing session writes from the project's SDC, and on any port or clock whose worst setup or hold slack is more than 2 ps from the flat layout's, extracted and timed with the project's SDC in OpenROAD.
 
 Clocks and latencies
 --------------------

@@ -8,8 +8,9 @@ VIEW_OPENROAD := VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) FLOW_THREADS=1 
 VIEW_LIBERTY := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/sbc_$(mode)_$(corner).lib \
 	$(VIEWS_DIR)/sbc_$(mode)_$(corner)_early.lib))
 VIEW_SPEF := $(foreach corner,ss tt ff,$(VIEWS_DIR)/sbc_$(corner).spef)
+VIEW_SDC := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/$(mode)_$(corner).sdc))
 VIEW_FILES := $(VIEWS_DIR)/sbc.gds $(VIEWS_DIR)/sbc.lef $(VIEWS_DIR)/sbc.v $(VIEWS_DIR)/sbc_power.v $(VIEW_LIBERTY) $(VIEW_SPEF) \
-	$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+	$(VIEW_SDC)
 VIEW_INPUTS := $(BUILD_DIR)/final.odb $(VIEWS_WORK)/views.inputs
 
 .PHONY: views check-views check-views-damaged
@@ -60,14 +61,17 @@ $(VIEWS_DIR)/sbc_$(1)_$(2).lib $(VIEWS_DIR)/sbc_$(1)_$(2)_early.lib &: $(VIEW_IN
 endef
 $(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call view_rule,$(mode),$(corner)))))
 
-# constraints as delivered
-$(VIEWS_DIR)/func.sdc: $(SDC_FILE)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/shift.sdc: $(SHIFT_SDC_FILE)
-	@mkdir -p $(@D)
-	cp $< $@
+# constraints as delivered, written from a timing session of each mode and corner
+# the project's sdc sources the sign-off installation's helper to pick each port budget's reference register, which a
+# top's tools do not have; the session resolves it on the layout and writes plain constraints
+define view_sdc
+$(VIEWS_DIR)/$(1)_$(2).sdc: $(VIEW_INPUTS) $(3)
+	@mkdir -p $$(@D)
+	VIEW_STEP=sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $$(VIEWS_WORK)/sdc_$(1)_$(2).log > /dev/null
+	@grep "^views:" $$(VIEWS_WORK)/sdc_$(1)_$(2).log
+endef
+$(foreach corner,ss ff,$(eval $(call view_sdc,func,$(corner),$(SDC_FILE))))
+$(foreach corner,ss ff,$(eval $(call view_sdc,shift,$(corner),$(SHIFT_SDC_FILE))))
 
 # read back, three flat timing sessions at a time
 check-views: $(VIEW_FILES) scripts/check_views.py

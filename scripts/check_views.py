@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import concurrent.futures
 import filecmp
 import os
@@ -313,7 +314,6 @@ foreach port [get_ports -filter "direction == input"] {{
 }}
 set outputs [get_ports -filter "direction == output"]
 
-# worst input path into each port clock's registers, worst path to an output from each port clock
 proc port_clock {{clock}} {{
     if {{$clock eq "" || [get_property $clock is_generated]}} {{
         return ""
@@ -321,30 +321,64 @@ proc port_clock {{clock}} {{
     return [get_name $clock]
 }}
 set generated 0
-# setup (max) and hold (min) alike, so that a view with another corner's delays fails on the side that it hides
-foreach {{delay prefix}} {{max "" min hold_}} {{
-    foreach end [find_timing_paths -from $inputs -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {{
+# setup on each port clock's worst path
+foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {{
+    if {{[$end is_unconstrained] || [$end is_output_delay] || [$end is_path_delay]}} continue
+    set clock [port_clock [get_property $end endpoint_clock]]
+    if {{$clock eq ""}} {{
+        incr generated
+        continue
+    }}
+    if {{[info exists seen(in,$clock)]}} continue
+    set seen(in,$clock) 1
+    set start [[$end path] start_path]
+    puts [format "input %s %s %.4f %.4f %s" $clock [get_full_name [$start pin]] [expr {{[$end slack] * 1e12}}] \
+        [expr {{[$start arrival] * 1e12}}] [get_full_name [$end pin]]]
+}}
+foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {{
+    if {{[$end is_unconstrained] || ![$end is_output_delay]}} continue
+    set clock [port_clock [get_property $end startpoint_clock]]
+    if {{$clock eq "" || [info exists seen(out,$clock)]}} continue
+    set seen(out,$clock) 1
+    puts [format "output %s %s %.4f %.4f %.4f %s" $clock [get_full_name [$end pin]] [expr {{[$end slack] * 1e12}}] \
+        [expr {{[$end data_arrival_time] * 1e12}}] [expr {{[$end data_required_time] * 1e12}}] \
+        [get_full_name [[[$end path] start_path] pin]]]
+}}
+
+# hold at every port, worst path for each port clock, so that a view with another corner's delays fails and every
+# early arc is read
+foreach port $inputs {{
+    set worst {{}}
+    foreach end [find_timing_paths -from $port -path_delay min -group_path_count 1 -endpoint_path_count 1] {{
         if {{[$end is_unconstrained] || [$end is_output_delay] || [$end is_path_delay]}} continue
         set clock [port_clock [get_property $end endpoint_clock]]
         if {{$clock eq ""}} {{
-            if {{$delay eq "max"}} {{
-                incr generated
-            }}
+            puts "hold_generated [get_full_name $port]"
             continue
         }}
-        if {{[info exists seen(${{prefix}}in,$clock)]}} continue
-        set seen(${{prefix}}in,$clock) 1
+        if {{![dict exists $worst $clock] || [$end slack] < [[dict get $worst $clock] slack]}} {{
+            dict set worst $clock $end
+        }}
+    }}
+    dict for {{clock end}} $worst {{
         set start [[$end path] start_path]
-        puts [format "%sinput %s %s %.4f %.4f %s" $prefix $clock [get_full_name [$start pin]] [expr {{[$end slack] * 1e12}}] \\
+        puts [format "hold_input %s %s %.4f %.4f %s" $clock [get_full_name $port] [expr {{[$end slack] * 1e12}}] \
             [expr {{[$start arrival] * 1e12}}] [get_full_name [$end pin]]]
     }}
-    foreach end [find_timing_paths -to $outputs -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {{
+}}
+foreach port $outputs {{
+    set worst {{}}
+    foreach end [find_timing_paths -to $port -path_delay min -group_path_count 1 -endpoint_path_count 1] {{
         if {{[$end is_unconstrained] || ![$end is_output_delay]}} continue
         set clock [port_clock [get_property $end startpoint_clock]]
-        if {{$clock eq "" || [info exists seen(${{prefix}}out,$clock)]}} continue
-        set seen(${{prefix}}out,$clock) 1
-        puts [format "%soutput %s %s %.4f %.4f %.4f %s" $prefix $clock [get_full_name [$end pin]] [expr {{[$end slack] * 1e12}}] \\
-            [expr {{[$end data_arrival_time] * 1e12}}] [expr {{[$end data_required_time] * 1e12}}] \\
+        if {{$clock eq ""}} continue
+        if {{![dict exists $worst $clock] || [$end slack] < [[dict get $worst $clock] slack]}} {{
+            dict set worst $clock $end
+        }}
+    }}
+    dict for {{clock end}} $worst {{
+        puts [format "hold_output %s %s %.4f %.4f %.4f %s" $clock [get_full_name $port] [expr {{[$end slack] * 1e12}}] \
+            [expr {{[$end data_arrival_time] * 1e12}}] [expr {{[$end data_required_time] * 1e12}}] \
             [get_full_name [[[$end path] start_path] pin]]]
     }}
 }}
@@ -391,27 +425,65 @@ def wrapper_script(library, early, netlist, constraints, inputs, outputs):
     # the late view for setup, the early view for hold, as a top reads them
     lines = [f"read_liberty -max {library}", f"read_liberty -min {early}", f"read_verilog {netlist}",
              "link_design sbc_wrapper", *constraints,
-             "set_propagated_clock [all_clocks]"]
+             "set_propagated_clock [all_clocks]",
+             "proc worst {option port delay clock} {",
+             "    set worst {}",
+             "    foreach end [find_timing_paths $option [get_ports $port] -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {",
+             "        if {[$end is_unconstrained]} continue",
+             "        set at [get_property $end [expr {$option eq \"-from\" ? \"endpoint_clock\" : \"startpoint_clock\"}]]",
+             "        if {$at eq {} || [get_name $at] ne $clock} continue",
+             "        if {$worst eq {} || [$end slack] < [$worst slack]} {",
+             "            set worst $end",
+             "        }",
+             "    }",
+             "    return $worst",
+             "}",
+             "proc show {kind clock port end} {",
+             "    puts [format \"%s %s %s %s\" $kind $clock $port [expr {$end eq {} ? \"none\" : [format %.4f [expr {[$end slack] * 1e12}]]}]]",
+             "}"]
     # the max and min budgets are set apart, so that a port's setup and hold paths each get the layout's own
     for kind, clock, port, slack, arrival, endpoint in inputs:
         delay = "min" if kind.startswith("hold_") else "max"
         lines += [
             f"set_input_delay -clock {clock} -{delay} {arrival:.4f} [get_ports {{{port}}}]",
-            f"set end [lindex [find_timing_paths -from [get_ports {{{port}}}] -path_delay {delay}] 0]",
-            f'puts [format "{kind} {clock} {port} %.4f" [expr {{[$end slack] * 1e12}}]]',
+            f"show {kind} {clock} {{{port}}} [worst -from {{{port}}} {delay} {clock}]",
         ]
     for kind, clock, port, slack, arrival, required, startpoint in outputs:
         # the budget that puts the required time where the layout has it
         delay = "min" if kind.startswith("hold_") else "max"
         lines += [
             f"set_output_delay -clock {clock} -{delay} 0 [get_ports {{{port}}}]",
-            f"set end [lindex [find_timing_paths -to [get_ports {{{port}}}] -path_delay {delay}] 0]",
-            f"set budget [expr {{[$end data_required_time] * 1e12 - {required:.4f}}}]",
-            f"set_output_delay -clock {clock} -{delay} $budget [get_ports {{{port}}}]",
-            f"set end [lindex [find_timing_paths -to [get_ports {{{port}}}] -path_delay {delay}] 0]",
-            f'puts [format "{kind} {clock} {port} %.4f" [expr {{[$end slack] * 1e12}}]]',
+            f"set end [worst -to {{{port}}} {delay} {clock}]",
+            f"if {{$end ne {{}}}} {{",
+            f"    set_output_delay -clock {clock} -{delay} [expr {{[$end data_required_time] * 1e12 - {required:.4f}}}] [get_ports {{{port}}}]",
+            f"    set end [worst -to {{{port}}} {delay} {clock}]",
+            f"}}",
+            f"show {kind} {clock} {{{port}}} $end",
         ]
     return "\n".join(lines) + "\n"
+
+
+# ports with an arc in the early view: clock-to-output arcs and the hold checks at inputs, each with its clock
+def model_arcs(path):
+    arcs = {"hold_input": set(), "hold_output": set()}
+    pin = related = None
+    for line in path.read_text().splitlines():
+        found = re.match(r'\s*pin\("(.*)"\)', line)
+        if found:
+            pin, related = found.group(1), None
+        found = re.search(r'related_pin : "(.*)";', line)
+        if found:
+            related = found.group(1)
+        found = re.search(r"timing_type : (\w+);", line)
+        if found and found.group(1) in ("rising_edge", "falling_edge"):
+            arcs["hold_output"].add((pin, related))
+        elif found and found.group(1) in ("hold_rising", "hold_falling"):
+            arcs["hold_input"].add((pin, related))
+    return arcs
+
+
+def project_sdc(mode):
+    return os.environ.get("SHIFT_SDC_FILE" if mode == "shift" else "SDC_FILE", f"constraints/{mode}.sdc")
 
 
 def check_liberty(args, work, mode, corner, names, declared):
@@ -420,7 +492,8 @@ def check_liberty(args, work, mode, corner, names, declared):
     for view in (library, early):
         first = view.read_text().splitlines()[0]
         check(first.startswith("/* generated by "), f"{view.name} first line: {first}")
-    sdc_text = (args.views / f"{mode}.sdc").read_text()
+    # the project's own sdc, not the delivered copy, which the sdc case reads back
+    sdc_text = (ROOT / project_sdc(mode)).read_text()
     sdc = work / f"{mode}.sdc"
     sdc.write_text("\n".join(line for line in sdc_text.splitlines() if not line.startswith("set_driving_cell")) + "\n")
     text = openroad(flat_script(args, mode, corner, sdc), work, f"flat_{mode}_{corner}",
@@ -428,6 +501,7 @@ def check_liberty(args, work, mode, corner, names, declared):
     inputs = []
     outputs = []
     generated = None
+    hold_generated = []
     for line in text.splitlines():
         words = line.split()
         if words[:1] in (["input"], ["hold_input"]):
@@ -436,6 +510,8 @@ def check_liberty(args, work, mode, corner, names, declared):
             outputs.append((words[0], words[1], words[2], float(words[3]), float(words[4]), float(words[5]), words[6]))
         elif words[:1] == ["generated"]:
             generated = int(words[1])
+        elif words[:1] == ["hold_generated"] and words[1] not in hold_generated:
+            hold_generated.append(words[1])
     kinds = {entry[0] for entry in inputs + outputs}
     if kinds != {"input", "output", "hold_input", "hold_output"} or generated is None:
         raise RuntimeError(f"flat {mode} {corner}: only {sorted(kinds)} of the four path kinds, see {work}/flat_{mode}_{corner}.log")
@@ -447,9 +523,10 @@ def check_liberty(args, work, mode, corner, names, declared):
     model = {}
     for line in text.splitlines():
         words = line.split()
-        if words[:1] in (["input"], ["output"], ["hold_input"], ["hold_output"]):
-            model[(words[0], words[1], words[2])] = float(words[3])
+        if words[:1] in (["input"], ["output"], ["hold_input"], ["hold_output"]) and len(words) == 4:
+            model[(words[0], words[1], words[2])] = None if words[3] == "none" else float(words[3])
     results = []
+    compared = {"hold_input": {}, "hold_output": {}}
     for direction, entries in (("input", inputs), ("output", outputs)):
         for entry in entries:
             kind, clock, port, slack = entry[:4]
@@ -459,11 +536,241 @@ def check_liberty(args, work, mode, corner, names, declared):
                 results.append((False, f"{mode} {corner} {kind:11} {clock:8} {path}: no path in the model"))
                 continue
             difference = found - slack
+            if kind in compared:
+                # every port's hold is summed up below, and shown alone only when it fails
+                compared[kind][(port, clock)] = (slack, found, difference, path)
+                if abs(difference) > TOLERANCE_PS:
+                    results.append((False, f"{mode} {corner} {kind:11} {clock:8} flat {slack:9.2f} ps  model {found:9.2f} ps  "
+                                           f"difference {difference:+6.2f}  {path}"))
+                continue
             results.append((abs(difference) <= TOLERANCE_PS,
                             f"{mode} {corner} {kind:11} {clock:8} flat {slack:9.2f} ps  model {found:9.2f} ps  "
                             f"difference {difference:+6.2f}  {path}"))
-    results.append((generated == 0, f"{mode} {corner} input paths into generated clocks' registers, which the model "
-                                    f"has no arc for: {generated}"))
+    for kind, entries in compared.items():
+        for clock in sorted({key[1] for key in entries}):
+            group = {key: value for key, value in entries.items() if key[1] == clock}
+            worst = min(group.values(), key=lambda value: value[0])
+            largest = max(group.values(), key=lambda value: abs(value[2]))
+            results.append((abs(largest[2]) <= TOLERANCE_PS,
+                            f"{mode} {corner} {kind:11} {clock:8} {len(group):3} ports, worst flat {worst[0]:9.2f} ps  "
+                            f"model {worst[1]:9.2f} ps at {worst[3]}; largest difference {largest[2]:+6.2f} at {largest[3]}"))
+    arcs = model_arcs(early)
+    for kind, side in (("hold_output", "clock-to-output arcs"), ("hold_input", "input hold checks")):
+        missing = sorted(arcs[kind] - set(compared[kind]))
+        results.append((not missing, f"{mode} {corner} {early.name}: {len(set(compared[kind]) & arcs[kind])} of "
+                                     f"{len(arcs[kind])} {side} compared with the flat layout's hold"
+                                     + (f"; not compared: {', '.join(f'{port} ({clock})' for port, clock in missing[:8])}" if missing else "")))
+    results.append((generated == 0 and not hold_generated,
+                    f"{mode} {corner} input paths into generated clocks' registers, which the model has no arc for: "
+                    f"{generated} setup, {len(hold_generated)} hold" + (f" ({', '.join(hold_generated[:8])})" if hold_generated else "")))
+    return results
+
+
+# delivered sdc against the flat layout
+# the interfaces of the port timing table, for the summary lines
+PORT_GROUPS = [
+    ("converter", r"adc_data\[\d+\]|adc_valid"),
+    ("stream", r"m_axis_\w+(\[\d+\])?"),
+    ("ahb", r"hresetn|ahb_\w+(\[\d+\])?|irq"),
+    ("scan", r"scan_(in|out)\[\d+\]"),
+    ("static", r"core_rst_n|link_rst_n|test_mode|scan_en"),
+    ("clock", r"core_clk|link_clk|hclk|scan_clk"),
+]
+FORBIDDEN = [r"^\s*source\b", r"/opt/signoff", r"at_mean_arrival"]
+
+# the same queries in openroad on the layout and in sta on the delivered views
+PORT_SLACKS = """
+proc port_slacks {} {
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set sources [get_full_name $source] 1
+        }
+    }
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {[dict exists $sources $name]} continue
+        set direction [get_property $port direction]
+        if {$direction ni {input output}} continue
+        foreach {delay side} {max setup min hold} {
+            set worst {}
+            set option [expr {$direction eq "input" ? "-from" : "-to"}]
+            foreach end [find_timing_paths $option $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+                if {![$end is_unconstrained] && ($worst eq {} || [$end slack] < [$worst slack])} {
+                    set worst $end
+                }
+            }
+            if {$worst eq {}} {
+                puts "port $side $direction $name none"
+                continue
+            }
+            set far [expr {$direction eq "input" ? [$worst pin] : [[[$worst path] start_path] pin]}]
+            puts [format "port %s %s %s %.4f %s" $side $direction $name [expr {[$worst slack] * 1e12}] [get_full_name $far]]
+        }
+    }
+    foreach {delay side} {max setup min hold} {
+        set worst {}
+        foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+            if {[$end is_unconstrained]} continue
+            set clock [get_property $end endpoint_clock]
+            set name [expr {$clock eq {} ? "unclocked" : [get_name $clock]}]
+            if {![dict exists $worst $name] || [$end slack] < [[dict get $worst $name] slack]} {
+                dict set worst $name $end
+            }
+        }
+        dict for {name end} $worst {
+            puts [format "clock %s %s %.4f %s" $side $name [expr {[$end slack] * 1e12}] [get_full_name [$end pin]]]
+        }
+    }
+    puts "slacks done"
+}
+"""
+
+
+def platform_liberty(corner):
+    # as flow/setup.tcl reads them
+    tag = corner.upper()
+    files = []
+    for vt in ("L", "R", "SL"):
+        files.append(f"asap7sc7p5t_INVBUF_{vt}VT_{tag}_nldm_220122.lib.gz")
+        files += [f"asap7sc7p5t_{group}_{vt}VT_{tag}_nldm_211120.lib.gz" for group in ("SIMPLE", "AO", "OA")]
+        files.append(f"asap7sc7p5t_SEQ_{vt}VT_{tag}_nldm_220123.lib")
+    macros = re.search(r"^set macros \{(.*)\}", (ROOT / "flow/setup.tcl").read_text(), re.M)
+    if not macros:
+        raise RuntimeError("no macro list in flow/setup.tcl")
+    files += [f"{name}.lib" for name in macros.group(1).split()]
+    paths = [FLOW_HOME / "platforms/asap7/lib/NLDM" / name for name in files]
+    absent = [str(path) for path in paths if not path.exists()]
+    if absent:
+        raise RuntimeError(f"no liberty {', '.join(absent)}")
+    return paths
+
+
+def sdc_commands(text):
+    # one entry per command, continuation lines joined; comments and set_units apart
+    commands = []
+    for line in re.sub(r"\\\n", " ", text).splitlines():
+        line = " ".join(line.split())
+        if line and not line.startswith("#") and not line.startswith("set_units "):
+            commands.append(line)
+    return commands
+
+
+def slack_lines(text, where):
+    ports = {}
+    clocks = {}
+    done = False
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] == ["port"] and len(words) in (5, 6):
+            ports[(words[1], words[2], words[3])] = (None if words[4] == "none" else float(words[4]), words[5] if len(words) == 6 else "")
+        elif words[:1] == ["clock"] and len(words) == 5:
+            clocks[(words[1], words[2])] = (float(words[3]), words[4])
+        elif line == "slacks done":
+            done = True
+    if not done or not ports:
+        raise RuntimeError(f"no port slacks from {where}")
+    return ports, clocks
+
+
+def port_group(name):
+    for group, pattern in PORT_GROUPS:
+        if re.fullmatch(pattern, name):
+            return group
+    return "other"
+
+
+def check_sdc(args, work, mode, corner):
+    label = f"{mode} {corner} sdc"
+    delivered = args.views / f"{mode}_{corner}.sdc"
+    text = delivered.read_text()
+    results = [(text.startswith("# generated by "), f"{label}: first line {text.splitlines()[0] if text else '(empty)'}")]
+    found = [pattern for pattern in FORBIDDEN if re.search(pattern, text, re.M)]
+    results.append((not found, f"{label}: no outside file or sign-off procedure" + (f"; found {', '.join(found)}" if found else "")))
+    results.append((bool(re.search(r"^set_units -time ps -capacitance fF$", text, re.M)), f"{label}: set_units -time ps -capacitance fF"))
+
+    layout_sdc = work / f"layout_{mode}_{corner}.sdc"
+    script = f"""set corners {corner}
+source flow/setup.tcl
+source flow/sessions.tcl
+set_thread_count 1
+set ::clock_tree_built 1
+load_extracted {args.layout.stem} {project_sdc(mode)}
+write_sdc -no_timestamp -digits 4 {layout_sdc}
+{PORT_SLACKS}
+port_slacks
+"""
+    environment = {"BUILD_DIR": str(args.layout.parent), "TMPDIR": os.environ.get("TMPDIR", "/tmp"),
+                   "SDC_FILE": project_sdc("func"), "SHIFT_SDC_FILE": project_sdc("shift")}
+    layout_ports, layout_clocks = slack_lines(openroad(script, work, f"layout_sdc_{mode}_{corner}", environment),
+                                              f"{work}/layout_sdc_{mode}_{corner}.log")
+
+    # the sdc before the parasitics, as a top reads them; any warning in between is a line not taken as written
+    read_sdc = work / f"read_{mode}_{corner}.sdc"
+    lines = [f"read_liberty {path}" for path in platform_liberty(corner)]
+    lines += [f"read_verilog {args.views}/sbc.v", "link_design sbc", 'puts "delivered begin"',
+              f"read_sdc {delivered}", f"read_spef {args.views}/sbc_{corner}.spef", 'puts "delivered end"',
+              f"write_sdc -no_timestamp -digits 4 {read_sdc}", PORT_SLACKS, "port_slacks"]
+    path = work / f"delivered_sdc_{mode}_{corner}.tcl"
+    path.write_text("\n".join(lines) + "\n")
+    log = run(["sta", "-no_init", "-no_splash", "-exit", str(path)], work / f"delivered_sdc_{mode}_{corner}.log")
+    if "delivered begin" not in log or "delivered end" not in log:
+        raise RuntimeError(f"sta did not read {delivered.name}, see {work}/delivered_sdc_{mode}_{corner}.log")
+    warnings = [line for line in log[log.index("delivered begin"):log.index("delivered end")].splitlines()
+                if re.match(r"(Warning|Error)", line)]
+    results.append((not warnings, f"{label}: read in sta with sbc.v and sbc_{corner}.spef, {len(warnings)} warnings"
+                    + (f"; first: {warnings[0]}" if warnings else "")))
+    ports, clocks = slack_lines(log, f"{work}/delivered_sdc_{mode}_{corner}.log")
+
+    pins = sorted(set(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", text)))
+    results.append((None, f"{label}: reference pins {', '.join(pins)}"))
+    commands = sdc_commands(text)
+    for name, other in (("the layout session's write_sdc", layout_sdc), ("sta's write_sdc after reading it", read_sdc)):
+        theirs = sdc_commands(other.read_text())
+        missing = list((collections.Counter(theirs) - collections.Counter(commands)).elements())
+        extra = list((collections.Counter(commands) - collections.Counter(theirs)).elements())
+        results.append((not missing and not extra, f"{label}: {len(commands)} commands, equal to {name}"
+                        + (f"; {len(missing)} missing, {len(extra)} more or changed" if missing or extra else "")
+                        + (f"; missing {missing[0][:160]}" if missing else "")
+                        + (f"; changed {extra[0][:160]}" if extra else "")))
+
+    compared = 0
+    groups = {}
+    for key in sorted(set(layout_ports) | set(ports)):
+        side, direction, port = key
+        flat, far = layout_ports.get(key, (None, ""))
+        read = ports.get(key, (None, ""))[0]
+        if key not in layout_ports or key not in ports:
+            results.append((False, f"{label} {side:5} {direction:6} {port}: in only one of the two sessions"))
+            continue
+        if flat is None and read is None:
+            continue
+        compared += 1
+        if flat is None or read is None:
+            results.append((False, f"{label} {side:5} {direction:6} {port}: layout {flat} ps, delivered {read} ps"))
+            continue
+        difference = read - flat
+        if abs(difference) > TOLERANCE_PS:
+            results.append((False, f"{label} {side:5} {direction:6} {port}: layout {flat:9.2f} ps  delivered {read:9.2f} ps  "
+                                   f"difference {difference:+8.2f}  {far}"))
+        groups.setdefault((side, port_group(port), direction), []).append((flat, read, difference, port))
+    for (side, group, direction), entries in sorted(groups.items()):
+        worst = min(entries)
+        largest = max(entries, key=lambda entry: abs(entry[2]))
+        results.append((abs(largest[2]) <= TOLERANCE_PS,
+                        f"{label} {side:5} {group:9} {direction:6} {len(entries):3} ports  layout {worst[0]:9.2f} ps  "
+                        f"delivered {worst[1]:9.2f} ps at {worst[3]}; largest difference {largest[2]:+6.2f} at {largest[3]}"))
+    results.append((compared > 0, f"{label}: {compared} port slacks compared, "
+                                  f"{sum(1 for value in layout_ports.values() if value[0] is None)} port sides unconstrained in the layout"))
+    for key in sorted(set(layout_clocks) | set(clocks)):
+        side, clock = key
+        if key not in layout_clocks or key not in clocks:
+            results.append((False, f"{label} {side:5} clock {clock}: worst path in only one of the two sessions"))
+            continue
+        difference = clocks[key][0] - layout_clocks[key][0]
+        results.append((abs(difference) <= TOLERANCE_PS,
+                        f"{label} {side:5} clock {clock:9} layout {layout_clocks[key][0]:9.2f} ps  delivered {clocks[key][0]:9.2f} ps  "
+                        f"difference {difference:+6.2f}"))
     return results
 
 
@@ -473,15 +780,15 @@ def main():
     parser.add_argument("--work", type=pathlib.Path, required=True)
     parser.add_argument("--layout", type=pathlib.Path, required=True, help="the routed database the views came from")
     parser.add_argument("--jobs", type=int, default=1)
-    parser.add_argument("--only", choices=["lef", "gds", "liberty"], action="append")
-    parser.add_argument("--case", action="append", help="a liberty view's mode and corner, as func_ss; default all four")
+    parser.add_argument("--only", choices=["lef", "gds", "liberty", "sdc"], action="append")
+    parser.add_argument("--case", action="append", help="a mode and corner of the liberty and sdc read-back, as func_ss; default all four")
     args = parser.parse_args()
     args.shown = args.views
     args.views = args.views.resolve()
     args.layout = args.layout.resolve()
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
-    parts = args.only or ["lef", "gds", "liberty"]
+    parts = args.only or ["lef", "gds", "liberty", "sdc"]
 
     names, declared, signals = netlist_ports(args.views / "sbc.v")
     power_names, _, power_bits = netlist_ports(args.views / "sbc_power.v")
@@ -495,23 +802,33 @@ def main():
     if "gds" in parts:
         check_gds(args, signals, supplies, stripes, die)
 
-    if "liberty" in parts:
-        print(f"\nliberty against the flat layout, tolerance {TOLERANCE_PS} ps on the slack")
-        cases = [(mode, corner) for mode in ("func", "shift") for corner in ("ss", "ff")
-                 if not args.case or f"{mode}_{corner}" in args.case]
-        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            futures = {}
+    cases = [(mode, corner) for mode in ("func", "shift") for corner in ("ss", "ff")
+             if not args.case or f"{mode}_{corner}" in args.case]
+    checks = [(part, check_part) for part, check_part in (("liberty", check_liberty), ("sdc", check_sdc)) if part in parts]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {}
+        for part, check_part in checks:
             for mode, corner in cases:
-                case_work = work / f"{mode}_{corner}"
+                case_work = work / (f"{mode}_{corner}" if part == "liberty" else f"sdc_{mode}_{corner}")
                 case_work.mkdir(exist_ok=True)
-                futures[(mode, corner)] = pool.submit(check_liberty, args, case_work, mode, corner, names, declared)
-            for case in cases:
+                extra = (names, declared) if part == "liberty" else ()
+                futures[(part, mode, corner)] = pool.submit(check_part, args, case_work, mode, corner, *extra)
+        for part, check_part in checks:
+            if part == "liberty":
+                print(f"\nliberty against the flat layout, tolerance {TOLERANCE_PS} ps on the slack")
+            else:
+                print(f"\ndelivered sdc in sta against the flat layout, tolerance {TOLERANCE_PS} ps on the slack")
+            for mode, corner in cases:
                 try:
-                    for passed, message in futures[case].result():
-                        check(passed, message)
+                    for passed, message in futures[(part, mode, corner)].result():
+                        if passed is None:
+                            print(f"     {message}")
+                        else:
+                            check(passed, message)
                 except (RuntimeError, subprocess.TimeoutExpired, OSError) as problem:
-                    check(False, f"{case[0]} {case[1]}: {problem}")
+                    check(False, f"{mode} {corner}{' sdc' if part == 'sdc' else ''}: {problem}")
 
+    if "liberty" in parts:
         print("\nparasitics")
         spefs = [args.views / f"sbc_{corner}.spef" for corner in ("ss", "tt", "ff")]
         same = all(filecmp.cmp(spefs[0], other, shallow=False) for other in spefs[1:])

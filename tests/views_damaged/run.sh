@@ -1,8 +1,9 @@
 #!/bin/bash
 # the views' read-back must fail on damaged views: a copy of the built views with one LEF pin renamed, one GDS pin
-# label moved off its pin, the setup checks of the func SS model made 20 ps larger, and the func FF early view given
-# the func SS early view's delays (a fast view with the slow delays, which hides hold misses at a top); passes only if
-# scripts/check_views.py fails on each of the four, and on nothing else
+# label moved off its pin, the setup checks of the func SS model made 20 ps larger, the func FF early view given
+# the func SS early view's delays (a fast view with the slow delays, which hides hold misses at a top), the func SS
+# SDC with adc_valid's setup budget 300 ps larger and the func FF SDC with link_clk's period 200 ps shorter; passes
+# only if scripts/check_views.py fails on each of the six, and on nothing else
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 views=${1:-$root/build/sbc/views}
@@ -59,8 +60,15 @@ sed 's/^library (sbc_func_ss_early) {$/library (sbc_func_ff_early) {/' "$out/vie
     > "$out/views/sbc_func_ff_early.lib"
 grep -q '^library (sbc_func_ff_early) {$' "$out/views/sbc_func_ff_early.lib"
 
+# sdc: adc_valid's setup budget 750 ps for 450 at SS, link_clk's period 3000 ps for 3200 at FF
+sed -i 's/^set_input_delay 450\.0000 \(-clock \[get_clocks {core_clk}\] -max .*\[get_ports {adc_valid}\]\)$/set_input_delay 750.0000 \1/' \
+    "$out/views/func_ss.sdc"
+grep -q '^set_input_delay 750\.0000 -clock \[get_clocks {core_clk}\] -max .*\[get_ports {adc_valid}\]$' "$out/views/func_ss.sdc"
+sed -i 's/^create_clock -name link_clk -period 3200\.0000 /create_clock -name link_clk -period 3000.0000 /' "$out/views/func_ff.sdc"
+grep -q '^create_clock -name link_clk -period 3000\.0000 ' "$out/views/func_ff.sdc"
+
 status=0
-python3 scripts/check_views.py --views "$out/views" --work "$out/work" --layout "$layout" --case func_ss --case func_ff \
+python3 scripts/check_views.py --views "$out/views" --work "$out/work" --layout "$layout" --case func_ss --case func_ff --jobs 3 \
     > "$out/check.log" 2>&1 || status=$?
 cat "$out/check.log"
 failed=$(grep -c '^FAIL' "$out/check.log" || true)
@@ -71,11 +79,16 @@ gds=$(grep -c '^FAIL .*adc_valid (no pin shape under the label)' "$out/check.log
 lib=$(grep -c '^FAIL func ss input ' "$out/check.log" || true)
 early=$(grep -c '^FAIL func ff hold_' "$out/check.log" || true)
 early_output=$(grep -c '^FAIL func ff hold_output ' "$out/check.log" || true)
-other=$((failed - lef - gds - lib - early))
+sdc_ss=$(grep -c '^FAIL func ss sdc' "$out/check.log" || true)
+sdc_ss_port=$(grep -c -E '^FAIL func ss sdc setup input +adc_valid:' "$out/check.log" || true)
+sdc_ff=$(grep -c '^FAIL func ff sdc' "$out/check.log" || true)
+sdc_ff_port=$(grep -c -E '^FAIL func ff sdc setup output +m_axis_' "$out/check.log" || true)
+other=$((failed - lef - gds - lib - early - sdc_ss - sdc_ff))
 echo "views_damaged: check_views exit $status, $failed failed lines; lef $lef, gds $gds, func ss model $lib," \
-    "func ff early view $early ($early_output at outputs), other $other"
+    "func ff early view $early ($early_output at outputs), func ss sdc $sdc_ss ($sdc_ss_port at adc_valid)," \
+    "func ff sdc $sdc_ff ($sdc_ff_port at stream outputs), other $other"
 if [ "$status" -ne 0 ] && [ "$lef" -ge 1 ] && [ "$gds" -ge 1 ] && [ "$lib" -ge 1 ] && [ "$early_output" -ge 1 ] \
-    && [ "$other" -eq 0 ]; then
+    && [ "$sdc_ss_port" -eq 1 ] && [ "$sdc_ff_port" -ge 1 ] && [ "$other" -eq 0 ]; then
     echo "views_damaged: PASS, the read-back failed on each damaged view"
 else
     echo "views_damaged: FAIL"
