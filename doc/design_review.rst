@@ -117,3 +117,48 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - The class is staged in ``MAP_CLASS`` and stored with the mask in one SRAM write.
      - bench ``map_race``
+
+Release 1.1 power plan
+----------------------
+
+The power plan of release 1.1 was reviewed once by a reader who had no part in it, with the requirements, the plan and the released design to read. The findings were checked against the design and the plan was fixed before any RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The tree stage takes a gate's clock pin as a sink, so a gate hangs below a leaf buffer and adds a stage (about 50 ps at SS for an ICGx4 SLVT, 190 ps for the RTL's ICGx1 RVT), with 15.6 ps of room under the 350 ps core_clk ceiling. The tree walks and the trim plan stop at any gate.
+     - serious
+     - A gate takes a leaf buffer's place and is swapped to a drive that matches a leaf buffer at its load; tree walks, trim plan and own clock script go through leaf gates; enables and ``scan_en`` are buffered again after the gates move.
+     - ``scripts/check_clocks.tcl`` at SS and FF after the tree stage and on the final layout; sign-off ``clocks``. The SRAM gates stand in their SRAMs' leaf buffer places (``ram gate`` lines of the tree stage's log). No register gate is in the design yet, so the walks through leaf gates are not built.
+   * - P2
+     - Scan stitching keys a flop's tree by the driver of its clock net, so every register gate would become a tree of its own with a lockup latch, and a full gate of 32 registers would carry 33 loads.
+     - serious
+     - Stitching, the floorplan and scan script and the scan shift simulation find a register's tree through leaf gates; no new lockup latch; at most 31 registers a gate.
+     - ``tests/scan_shift`` on all chains, ``scripts/check_floorplan.tcl``, sign-off ``electrical``. Open while no register gate is in the design: the SRAM gates clock no flip-flop, and the chains keep 6 lockup latches.
+   * - P3
+     - The first target assumed 13 mW of register clock power; time-weighted, register gating gives about 4 mW. The largest group, the SRAM models' charge on every clock edge (about 23 mW), was left out.
+     - serious
+     - SRAM clocks gated by each port's own access enables, the gate where the SRAM's clock buffer stood; target 68.0 mW from the sign-off command's per-instance power; the breakdown measured first.
+     - ``runs/p03-power-breakdown.rst`` (SRAM clock pins 23.14 mW in release 1.0, 18.46 mW saving estimated); sign-off ``power`` on the workload run
+   * - P4
+     - The own clock script left out every flop that drives a gate's enable through buffers and inverters, so registers that feed a same-cycle enable would drop out of every figure.
+     - minor
+     - Only the two bank gates' enable sampling flops are left out, by name.
+     - the ``gate enable flops left out`` line of ``scripts/check_clocks.tcl``, which fails unless each is found once
+   * - P5
+     - At a release only the locked bench counts for mutants, so a survivor answered by another bench does not count, with 4 and 6 mutants of room in release 1.0.
+     - minor
+     - A survivor in new enable logic gets a better test in a bench of the project's own, listed with what it leaves to the locked bench.
+     - ``signoff run --release``, mutants
+   * - P6
+     - Threshold-voltage recovery on paths with slack would reach the divider flop and other clock cells, whose delays are in every div2 latency and the crossing skew.
+     - minor
+     - Cells on clock nets and the tree stage's clock cluster are left out of the recovery.
+     - ``scripts/check_clocks.tcl`` at SS and FF after recovery; ``shift`` hold at FF. Open: no recovery stage is built yet.

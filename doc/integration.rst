@@ -142,7 +142,9 @@ The stream port sends whole frames, each starting with the sync word 0x7FFE8001 
 Physical
 --------
 
-The block is 266.112 by 166.320 um (LEF ``SIZE``), a rectangle of 1.6 to 1 around a core of 261.8 by 162.0 um. Signal pins are on M4 on the west and east edges and on M5 on the north and south edges, grouped by interface as in the port timing table, and none lies within 5 um of an SRAM.
+The block is 262.656 by 164.160 um (LEF ``SIZE``), a rectangle of 1.6 to 1 around a core of 258.3 by 159.8 um. Signal pins are on M4 on the west and east edges and on M5 on the north and south edges, grouped by interface as in the port timing table, and none lies within 5 um of an SRAM.
+
+Release 1.1 changes the LEF against release 1.0's (266.112 by 166.320 um). The outline follows the netlist by the same rule, 52% of the scan-swapped netlist at 1.6 to 1, and the 1.1 netlist is smaller. Every one of the 171 signal pins keeps its layer and edge, and every interface keeps its place on its edge, but the flow places the pins within each group again, so pins moved by up to 82 um (the stream port on the east edge) and their order within a group changed. The node must take the pin positions, the M7 stripes and the supply straps from the 1.1 LEF.
 
 Power is a mesh on M8 and M9 over M1, M2, M5, M6 and M7 straps inside the block. The supply pins are ``VDD`` and ``VSS`` on the M9 straps, which run north to south, 1.6 um wide, with the straps of each net 10.8 um apart and the two nets interleaved. The LEF gives the M8 straps in the same pins. The node's grid should connect to the M9 straps over their whole length. The sign-off command measures the block's static drop with each SRAM at 3 mW and its sources on the M9 straps; on r08 it read 1.98% on VDD and 2.05% on VSS against 3%, both worst at the west history SRAM ``u_history.u_hist_ram0``.
 

@@ -394,6 +394,8 @@ Latency plan
 
 Latency is planned, not left to the tree builder. The ceilings are 350 ps on core_clk and 420 ps on the divided clocks at their latest register at SS, 80 ps of skew in each domain, and 80 ps between core_clk and each divided clock at the crossing registers, at SS and FF. Every cell on the clock path, from the test muxes and dividers to the tree buffers, is SLVT.
 
+SRAM clocks are no sinks of the plan. Each SRAM gate stands where a leaf buffer of its domain's tree would, so its SRAM is clocked at about the time of that leaf's registers, which its input hold repair allows for.
+
 The div2 tree is the latest and bounds the plan. Its path from the core root passes the core test mux, the divider flip-flop (SDFHx4, the strongest scan flip-flop), an inverter, the div2 test mux, a trunk from the clock cells at the west edge to the top of its tree, and the tree. It has no trim. With *D* the mean insertion delay of its registers, *s* the largest spread of a core_clk tree from its mean to its latest register, and a trim of one BUFx4 (about 26 ps at SS), every core_clk tree (the ungated tree and the window and transform trees behind their bank gates) and the div4 tree are trimmed to one target *T*:
 
 .. list-table::
@@ -481,6 +483,41 @@ Size
 The requirements estimate about 50,000 cells. The first synthesis (run r01 in ``runs/``) gave 140,188 cells with 17,332 um\ :sup:`2` of cell area and 16,254 flip-flops, 2.8 times the estimate, so the planned size is corrected to 140,000 cells. The transform alone is about 62,800 cells (its 16 multipliers, the even and odd sums of both blocks and their snapshot, about 9,000 flip-flops), the window array and schedule about 14,100, allocation and quantizer about 20,000 together. The RTL as it stands (run r02) gives 145,652 cells. With the scan flip-flops swapped in, 18,976 um\ :sup:`2` of cells and 2,923 um\ :sup:`2` of macros give a core of 261.8 by 162.0 um (42,410 um\ :sup:`2`) at 51.6%, inside a die of 1.6 to 1. A transform factored further, as a recursive fast cosine transform over buffered partial sums, would need a few multipliers instead of 16, but it changes the arithmetic and the architecture and has not been reviewed.
 
 Signal routing uses M1 to M7. A third of the M7 tracks, evenly spread across the block, carry routing blockages that are left free in the LEF for node buses. M8 and M9 carry the power mesh, fed at the block's M9 pins. Static IR drop stays under 3% per rail with each SRAM at 3 mW, and SLVT cells are at most 35% of all cells.
+
+Power
+-----
+
+The block's power is read at SS on the bench's ``workload`` run (409.6 MS/s, 16 frames, the case files' carrier map), averaged over the whole run of 19.73 us, of which the first 7.69 us are bring-up before the first frame pair. The SRAMs are counted at 3 mW each as fixed power, plus what their typical-only Liberty models charge, so SRAM figures are estimates. Release 1.1's target is 68.0 mW.
+
+.. list-table:: Power by group (runs r10 and r11)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0
+     - With SRAM clock gating
+   * - SRAMs, fixed
+     - 27.00 mW
+     - 27.00 mW
+   * - SRAM clock pins
+     - 23.14 mW
+     - 4.67 mW
+   * - clock network
+     - 4.84 mW
+     - 4.72 mW
+   * - register clock pins and data
+     - 10.66 mW
+     - 10.66 mW
+   * - combinational cells and SRAM accesses
+     - 12.76 mW
+     - 12.56 mW
+   * - leakage
+     - 3.86 mW
+     - 3.76 mW
+   * - total
+     - 82.24 mW
+     - 63.37 mW
+
+The SRAM models charge 1.345 pJ on each edge of a clock pin and almost nothing on the others, so an SRAM's power follows the edges that reach its clock pin. Each SRAM port is therefore clocked through its own gate (see Clock gating), and its pins see an edge only when the port is read or written, 20.2% of the edges over the workload run. The registers behind the bank gates are clocked 51.2% (transform) and 44.1% (window) of the run, and the registers as a whole 62.2%.
 
 Scan
 ----

@@ -227,6 +227,26 @@ Layout runs in order. Times are at SS after the stage named, with 5% OCV, 10% on
      - 0
      - 22,965 at 54%
      - ``r09-from-empty.rst``
+   * - r10
+     - release 1.0 (commit 68ceec6)
+     - every stage from an empty build folder, the ``power`` check
+     - equal to r08 (LEF and Liberty equal byte for byte)
+     - 0
+     - —
+     - —
+     - 0
+     - —
+     - ``p03-power-breakdown.rst``
+   * - r11
+     - SRAM clock gating (commit 7330fa4)
+     - every stage from an empty build folder, the views, the sign-off steps
+     - +5.6 (flow, SS alone)
+     - 0
+     - shift +7.4, func +9.4 (flow, FF alone)
+     - —
+     - 0
+     - 22,779 at 55%
+     - ``r11-sram-gating.rst``
 
 Function runs of the sign-off command:
 
@@ -297,6 +317,10 @@ Function runs of the sign-off command:
      - every check, ``--record``, in ``make signoff`` at commit 75927ec with a build folder begun empty
      - SIGNOFF PASS: 29 pass, five not applicable, ``rebuilt`` 9 of 9; ``runs/signoff.csv`` written equal to r08's
      - ``r09-from-empty.rst``, ``r09-signoff.txt``
+   * - sbc (r11)
+     - every check, ``--record``, on run r11's final layout at commit c38b3a5
+     - SIGNOFF PASS: 29 pass, five not applicable, ``power_mw`` 63.371, setup +5.6 ps, hold +7.4 ps
+     - ``r11-sram-gating.rst``, ``r11-signoff.txt``
 
 Probes:
 
@@ -315,3 +339,7 @@ Probes:
      - hold paths in the views' read-back; an early view of each Liberty model for ``read_liberty -min``
      - the models alone were up to 23.5 ps late on output hold (``scan_out[7]``, ``shift`` SS); with the early views every hold line within 0.45 ps; the damaged-views test fails on an FF early view with SS delays
      - ``p02-views-early.rst``
+   * - p03
+     - release 1.0 built again from an empty build folder at commit 68ceec6 (run r10), the sign-off command's ``power`` check on it, and its power split by group, unit and tree
+     - r10's LEF and Liberty equal the committed ones and ``power_mw`` is 82.245 again; SRAM clock pins 23.14 mW at every edge, register clock pins 6.82 mW, clock network 4.84 mW; SRAM clock gating estimated at 18.46 mW
+     - ``p03-power-breakdown.rst``

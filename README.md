@@ -2,28 +2,66 @@
 
 Hailsham-SBC is the return-band sub-band compressor of a cable digital-return node. It takes 12-bit converter samples of one 5 to 204 MHz return leg at 409.6 MS/s, splits them into 32 bands of 6.4 MHz with a 512-tap polyphase filter bank, codes a 2.2 dB-step scale factor per band, drops the bands that the carrier map marks empty, quantizes the rest from a pooled bit budget steered by the output buffer's fill, and packs sync-word frames onto a 32-bit AXI4-Stream port. An AHB-Lite slave gives the registers, the carrier map and the prototype filter. The block is one flat level, `sbc`, in ASAP7: a 1.0 GHz core clock with on-block 2:1 and 4:1 clocks, an asynchronous 312.5 MHz stream clock and a 200 MHz AHB clock, and nine SRAMs.
 
-![Final layout of run r08](runs/r08-final.png)
+![Final layout of run r11](runs/r11-final.png)
 
-*Cells of the final layout of run r08 (`runs/r08-eco-fix.rst`) by unit, drawn by `make picture` without filler, tap and decap cells: SRAMs near black, capture and history grey, window red, transform salmon, scale light blue, allocation blue, quantizer dark blue, packer green, stream dark green, AHB registers purple, clock unit black. A cell whose name gives no unit (synthesis numbers most gates, and the tree and repair name their buffers by kind) takes the unit of most of its neighbours on signal nets; the few left are light grey. The M7 reservation shows as pale blue stripes where no cell covers it.*
+*Cells of the final layout of run r11 (`runs/r11-sram-gating.rst`) by unit, drawn by `make picture` without filler, tap and decap cells: SRAMs near black, capture and history grey, window red, transform salmon, scale light blue, allocation blue, quantizer dark blue, packer green, stream dark green, AHB registers purple, clock unit black. A cell whose name gives no unit (synthesis numbers most gates, and the tree and repair name their buffers by kind) takes the unit of most of its neighbours on signal nets; the few left are light grey. The M7 reservation shows as pale blue stripes where no cell covers it.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), integration is described in [doc/integration.rst](doc/integration.rst), and the plan's review is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**`sbc` is signed off: `make signoff` with a build folder begun empty gave SIGNOFF PASS (run r09, commit 75927ec, `runs/r09-from-empty.rst`, console in `runs/r09-signoff.txt`)**, with every check passing or not applicable and the pending list empty, and every one of the project's own checks and the views' read-back passed on the same layout. In a clean clone on a replaced machine, `make finish` built every stage from an empty folder in 113 minutes (at commit b03ad5b, whose flow before the views is the same in content), then `make views` and `make signoff` ran at commit 75927ec in that folder; nothing was kept from an earlier run. The layout and figures are run r08's again: the sign-off command's `rebuilt` check found the LEF and the four Liberty models equal byte for byte to r08's committed ones, and its `--record` wrote `runs/signoff.csv` equal to r08's in all 14 figures. The RTL is frozen at commit dd3a2b4. The figures below are from the sign-off runs on r08 and r09, which agree, unless a row names another run.
+**Release 1.0 is signed off (below). Release 1.1, the power recovery, is under way and not declared.** Its first layout, run r11 at commit c38b3a5, gates every SRAM port's clock by that port's own access enable. The sign-off command's `power` check reads 63.37 mW at SS on the `workload` run, against the target of 68.0 mW and release 1.0's 82.24 mW. The whole sign-off on r11 gave **SIGNOFF PASS** (29 pass; frozen, antenna, levels, faults and record not applicable; nothing pending; console in `runs/r11-signoff.txt`, figures in `runs/signoff.csv`), so every sign-off figure of release 1.0 is met again in the same run. The project's own checks pass on the same layout. The views' read-back fails on one port: the early views give `m_axis_tdata[9]` 2.02 ps less hold slack at FF than the flat layout, against a tolerance of 2.0 ps (pessimistic for a top's hold check). The register clock gates and the threshold-voltage recovery of the power plan are not built, and the release run (`--release`) has not been run on r11. Figures of release 1.1 below are from run r11 at commit c38b3a5 (`runs/r11-sram-gating.rst`), and those of release 1.0 from runs r08 and r09.
 
 | Closed | Open |
 |---|---|
-| SIGNOFF PASS from an empty build folder (r09) and on r08: 29 checks pass, frozen, antenna, levels, faults and record not applicable, nothing pending; figures in `runs/signoff.csv`. The release run (`--release`) gave SIGNOFF PASS on r08 (30 checks, `record` among them); not repeated at 75927ec | CI time: 59 minutes in the last timed CI (aim 20), bounded by timing-driven global placement and by the mutants (`runs/p01-repeatability.rst`) |
-| setup and hold in `func` and `shift` at SS, TT and FF (worst setup +31.5 ps, worst hold +5.9 ps), clock slew 46.3 ps at TT, slew, capacitance, fanout and port buffers, IR drop 1.98% and 2.05% | the early views are checked on each port clock's worst hold path, not on every output (`runs/p02-views-early.rst`) |
-| specification, interface, review table (`doc/`), RTL freeze | |
-| bit-exact reference model and case files | |
-| RTL of every unit, nine SRAMs behind wrappers | |
-| testbench: 12 runs pass, bank rate 499.94 MS/s; the main bench catches every mutant, the core test mux and div2 shift delay ones included | |
-| coverage 95.8% and 93.6%, mutants 30 of 30 and 20 of 20 by the design's own bench | |
-| by the project's own checks on r08: core_clk insertion at SS at its latest register 334.4 ps (350), div2 377.1 and div4 324.0 (420), skew in each domain at SS and FF (core 63.9 at SS), core to div2 skew at the crossing registers 57.4 ps at SS and 40.4 at FF (80) | |
-| eight scan chains of 2,031 or 2,032 flip-flops, shift simulation through all eight, four-state reset and divider phase simulations; room in front of every SRAM's pins | |
-| hand-off views built by `make views` (r09, equal to r08's), committed LEF, Liberty and early Liberty, read back by `make check-views` with setup and hold paths (within 0.45 ps of the flat layout); output hold in the models alone was up to 23.5 ps optimistic, fixed by the early views (`runs/p02-views-early.rst`) | |
+| release 1.0 signed off (r08, r09), and built again from its commit with the same LEF, Liberty and power (r10, `runs/p03-power-breakdown.rst`) | release 1.1 not declared: the views' read-back fails by 0.02 ps over its tolerance on `m_axis_tdata[9]` hold at FF (r11) |
+| power breakdown of release 1.0 by group, unit and tree, and the arithmetic of the levers (`runs/p03-power-breakdown.rst`) | register clock gating (power plan levers 1 to 3 for registers) not built; the tree walks, stitching and scan shift through leaf gates are not needed yet and not built |
+| SRAM clock gating: 13 leaf gates with `scan_en` as test enable, in the place of the SRAMs' leaf buffers; 63.37 mW at the workload (target 68.0) | threshold-voltage and drive recovery not built |
+| SIGNOFF PASS on r11: setup +5.6 ps at SS, hold +7.4 ps at FF, clock slew 50.6 ps at TT, electrical 19 of 19, IR 1.13% and 1.37%, mutants 30 of 30 and 20 of 20 and coverage 95.8% and 93.6% by the locked bench | `--release` run not made on r11; the release 1.0 run was on r08 |
+| own checks on r11: core_clk latest register 331.6 ps at SS (350), div2 374.0 and div4 317.0 (420), skew within 80 ps in every domain, core to div2 crossing skew 75.8 ps at SS and 48.4 at FF (80), scan shift through all eight chains, four-state reset, divider phase | core to div2 crossing skew has 4.2 ps of room at SS on r11, against 22.6 ps in release 1.0 |
+| delivered SDC per mode and corner, self-contained, read back in plain sta at 0.00 ps from the flat layout; damaged SDCs fail the read-back | CI time: 2,120 s (35 minutes) at commit 68ceec6 against the aim of 20 minutes, bounded by timing-driven global placement and the mutants |
+| early views' hold compared at every output arc and input check, 69 to 80 ports a view | |
+
+## Release 1.1 (under way)
+
+Release 1.1 lowers the block's power at the `workload` run with the same function, outline rule, clocks, modes, ports and limits. Its target is `power_mw` of the sign-off command's `power` check at most 68.0 mW at SS, averaged over the whole run with the power settings of release 1.0, and every other figure of release 1.0 met in the same run. The plan and its review are in `doc/design_review.rst` (P1 to P6), and the breakdown that sizes each lever is `runs/p03-power-breakdown.rst`.
+
+The SRAM models charge 1.345 pJ on every edge of every SRAM clock pin, whatever the enables do, so 23.14 mW of release 1.0's 82.24 mW went to 13 clock pins that see an enabled edge only 20.2% of the time. Gating each pin by its port's enable was estimated at 18.46 mW of saving; run r11 measured 18.47 mW.
+
+| Target | Bar | Release 1.0 (r08, r09) | Release 1.1 so far (r11) |
+|---|---|---|---|
+| power at the workload, SS | at most 68.0 mW (1.1) | 82.24 mW | 63.37 mW |
+| SRAMs, fixed per macro (power settings) | estimate | 27.00 mW | 27.00 mW |
+| SRAM clock pins | estimate | 23.14 mW, clocked 100% | 4.67 mW, clocked 20.2% |
+| SRAM accesses | estimate | 0.07 mW | 0.06 mW |
+| clock network | report | 4.84 mW | 4.72 mW |
+| register clock pins | report | 6.82 mW, clocked 62.2% | 6.82 mW, clocked 62.2% |
+| register data | report | 3.84 mW | 3.84 mW |
+| combinational cells | report | 12.69 mW | 12.50 mW |
+| leakage | report | 3.86 mW | 3.76 mW |
+| sustained bank rate | at least 499 MS/s | 499.94 MS/s | 499.94 MS/s (sign-off `bench`) |
+| setup, every mode and corner | no violation | `func` +31.5 ps at SS, +139.4 at TT, +193.6 at FF | `func` +5.6 ps at SS, +244.6 at TT, +340.3 at FF; `shift` +4.27 ns or more (sign-off `slack`) |
+| hold, every mode and corner | no violation | `func` +33.9, +19.8, +9.9; `shift` +19.2, +13.0, +5.9 ps | `func` +33.9, +18.8, +9.4; `shift` +27.3, +14.4, +7.4 ps at SS, TT, FF (sign-off `slack`) |
+| clock slew at TT | 60 ps | 46.3 ps | 50.6 ps, 0 of 16,261 register clock pins over (sign-off `clocks`) |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19, slew 0.286 ns | 19 of 19, slew 0.296 ns (0.32), capacitance 17.3 fF, fanout 32 (sign-off `electrical`) |
+| static IR drop per rail | under 3% | 1.98% and 2.05% | 1.13% and 1.37% (sign-off `ir`) |
+| routing, DRC, LVS | clean | clean, 698,396 um | clean, 692,360 um (sign-off `routing`, `drc`, `lvs`) |
+| planned size | at most 280,000 cells | 145,643 after synthesis | 142,952 after synthesis (sign-off `size`) |
+| coverage, locked bench | 90% of lines and branches | 95.8% and 93.6% | 95.8% and 93.6% (sign-off `coverage`) |
+| mutants, locked bench | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20, one set aside (a gate's test enable, scan mode only) (sign-off `mutants`) |
+| insertion delay at SS, latest register | 350 ps core, 420 ps divided | core 334.4, div2 377.1, div4 324.0 ps | core 331.6, div2 374.0, div4 317.0 ps |
+| skew per domain | 80 ps | core 63.9 at SS, 51.8 at FF | core 63.1 at SS, 46.0 at FF; div2 31.0, div4 17.5, hclk 62.8, link 41.8 at SS |
+| skew core to divided at crossing registers | 80 ps at SS and FF | div2 57.4 at SS, 40.4 at FF | div2 75.8 at SS, 48.4 at FF; div4 7.6 and 3.4 |
+| outline | 1.6 by 1, 52% of the scan-swapped netlist, die at most 44,300 um2 | die 266.112 by 166.320 um, 44,259.7 um2, 51.6% | die 262.656 by 164.160 um, 43,117 um2, 52.5% |
+| SLVT share | at most 35% | 20.7% of 156,255 cells | 19.5% of 153,901 cells |
+| scan | eight balanced chains, lockup latches | 8 chains, 6 lockup latches, shifted | 8 chains (2,032 x 7, 2,031), 6 lockup latches, shifted in 3,056 cycles |
+| control outputs after reset (four-state) | none unknown | 0 of 649 | 0 of 649 |
+| divided clocks after reset | same phase every time | 596 resets, pass | 596 resets, pass |
+| hand-off views | built and read back | pass (r09) | fails on 1 port by 0.02 ps over the tolerance (above) |
+
+Power figures rest on the SRAMs' typical-only Liberty and on the power settings' fixed 3 mW per SRAM, so they are estimates, as the sign-off command notes. The groups are `scripts/power_breakdown.tcl` and `scripts/power_breakdown.py` on the `power` check's own folder, as `runs/p03-power-breakdown.rst` describes.
+
+Release 1.0 still builds from its commit: run r10, `make finish` at commit 68ceec6 from an empty build folder, gave a LEF and Liberty equal byte for byte to release 1.0's committed ones and `power_mw` 82.245 again (`runs/p03-power-breakdown.rst`). The views under `views/` are now release 1.1's (r11); release 1.0's are those of commit 68ceec6, and doc/integration.rst says what changed in the LEF.
 
 ## Release 1.0
 
@@ -34,7 +72,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 - Open: CI at 59 minutes against an aim of 20, bounded by timing-driven global placement and by the mutants. `make signoff` from an empty build folder, open at the release, has since passed (run r09). After the release, commit 75927ec added an early view of each Liberty model (below); the release run was not repeated on it.
 - Views delivered, built by `make views` from r08's final layout into `build/sbc/views/`: the GDS (`sbc.gds`), the LEF abstract (`sbc.lef`, M7 reserved stripes open, VDD and VSS on M8 and M9), Liberty for `func` and `shift` at SS and FF (`sbc_func_ss.lib`, `sbc_func_ff.lib`, `sbc_shift_ss.lib`, `sbc_shift_ff.lib`) and, since commit 75927ec, an early view of each for a top's hold checks (`sbc_*_early.lib`, read with `read_liberty -min`), the netlist without and with supply pins (`sbc.v`, `sbc_power.v`), SPEF at SS, TT and FF, and the SDC of each mode. The LEF and the Liberty files are committed under `views/`, and the sign-off command's `rebuilt` check held them equal to the ones built. `make check-views` read every view back with no failure, each Liberty model with its early view within 0.45 ps of the flat layout's slack on its worst setup and hold port paths (tolerance 2 ps, run r09), and `tests/views_damaged` shows it failing on a damaged LEF, GDS and Liberty model and on an FF early view with the SS delays. Without the early views a top would see hold at the block's outputs up to 23.5 ps better than the layout (`scan_out[7]` in `shift` at SS, `runs/p02-views-early.rst`). How to use them is in `doc/integration.rst`.
 
-## Targets and results
+## Release 1.0 targets and results
 
 Figures come from run r08 on the RTL of commit dd3a2b4 and the flow of commit bdf66e2 (`runs/r08-eco-fix.rst`), and run r09 (commit 75927ec, build folder begun empty, `runs/r09-from-empty.rst`) gave the same layout and the same sign-off figures: the sign-off command's whole run on its final layout (`build/signoff/sbc`, console in `runs/r08-signoff.txt`, figures in `runs/signoff.csv`), and the project's own scripts on the same layout in the same `make signoff`. Runs are described in `runs/`.
 
@@ -69,9 +107,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks the reference model and its case files, runs the sign-off command on the sources (`signoff run signoff/sbc.toml --only lock,design,bench,coverage,mutants`, at `-j 8`), the divider phase and four-state reset simulations, the flow through global placement and scan stitching with its own checks, `signoff run --early` on the placed database, and the floorplan and scan script. The parts run side by side (`make -j 5`). The last landing's CI run passed in 3,512 s (59 minutes); a clean clone of commit 6ad397f with the same Makefile had run `.ci/run` with an empty HOME in 4,283 s beside r08's ECO stage on this machine. With the function checks at `-j 8` the mutants took 2,247 s (3,580 at `-j 4` in r07's CI); the layout part bounds CI: synthesis 5 minutes, floorplan and grid 4, placement 45 at 4 threads, stitching 8 and its checks 9. The aim of 20 minutes is not met. Placement at 8 threads took 32 minutes, nearly all of it in global placement at 1.4 cores on average, so threads do not shorten it, and its timing-driven mode takes about 24 of its 30 minutes; without it the placement missed the clock by 879 ps (`runs/p01-repeatability.rst`); the mutants alone take about 300 core-minutes. Neither has been cut, since that would weaken a check or check a placement that the flow does not build.
+It checks the reference model and its case files, runs the sign-off command on the sources (`signoff run signoff/sbc.toml --only lock,design,bench,coverage,mutants`, at `-j 8`), the divider phase and four-state reset simulations, the flow through global placement and scan stitching with its own checks, `signoff run --early` on the placed database, and the floorplan and scan script. The parts run side by side (`make -j 5`). CI on a clean checkout of commit 68ceec6, the last commit of release 1.0's records, passed in 2,120 s (35 minutes), and the landing before it in 3,512 s (59 minutes); a clean clone of commit 6ad397f with the same Makefile had run `.ci/run` with an empty HOME in 4,283 s beside r08's ECO stage on this machine. With the function checks at `-j 8` the mutants took 2,247 s (3,580 at `-j 4` in r07's CI); the layout part bounds CI: synthesis 5 minutes, floorplan and grid 4, placement 45 at 4 threads, stitching 8 and its checks 9. The aim of 20 minutes is not met. Placement at 8 threads took 32 minutes, nearly all of it in global placement at 1.4 cores on average, so threads do not shorten it, and its timing-driven mode takes about 24 of its 30 minutes; without it the placement missed the clock by 879 ps (`runs/p01-repeatability.rst`); the mutants alone take about 300 core-minutes. Neither has been cut, since that would weaken a check or check a placement that the flow does not build.
 
-`make place`, `make cts`, `make route`, `make eco`, `make eco_fix` and `make finish` build the layout stage by stage under `build/sbc/`, each from the previous stage's saved database, and a stage is redone when its inputs' content changes. The ECO stage plans the tree trims on the routed layout in a session for each mode, repairs hold in `func` and then in `shift` at FF to a 15 ps margin, and routes the block again. The `eco_fix` stage extracts that layout in a session of its own, upsizes crossing-leaf buffers of more than 20 registers, moves scan-enable loads that lie more than 60 um from their leaf buffer to a near leaf, repairs `shift` hold at SS and FF to a 10 ps margin, routes every net again in detail from its guides, and reports each mode at SS and FF as the sign-off command reads them. `make finish` fills the block and writes the final database, DEF and GDS. `make views` builds the hand-off views from the final database and reads them back (`make check-views`; `make check-views-damaged` shows the read-back failing on damaged copies). `make signoff` rebuilds everything from a clean checkout to the views, runs the whole sign-off with `--record`, then `make own-checks` (the floorplan and clock scripts on the final database at SS and FF, the scan shift simulation, and the four-state reset and divider phase simulations) and `make check-views`. In run r09, `make signoff` from an empty build folder took about 3 hours 20 minutes on this machine: `make finish` 113 minutes, the views about 9 at `make -j 5`, the sign-off command 69 at `-j 10`, the own checks and the read-back 11. In run r08, `make signoff` with the layout already built took 140 minutes: the sign-off command 120 at `-j 10`, then the own checks and the views' read-back 20. In run r07, `make finish` took 233 minutes from an empty build folder (placement 41, routing 64 and the ECO 80 at 12 threads), the views 10 at `make -j 8`, the function checks of the sign-off command 64 at `-j 3` beside the layout, and the own checks about 20; in run r08 the `eco_fix` stage took about 70 minutes (extraction 10, repair 17, detailed route 39 with its pin access) and the finish 12.
+`make place`, `make cts`, `make route`, `make eco`, `make eco_fix` and `make finish` build the layout stage by stage under `build/sbc/`, each from the previous stage's saved database, and a stage is redone when its inputs' content changes. The ECO stage plans the tree trims on the routed layout in a session for each mode, repairs hold in `func` and then in `shift` at FF to a 15 ps margin, and routes the block again. The `eco_fix` stage extracts that layout in a session of its own, upsizes crossing-leaf buffers of more than 20 registers, moves scan-enable loads that lie more than 60 um from their leaf buffer to a near leaf, repairs `shift` hold at SS and FF to a 10 ps margin, routes every net again in detail from its guides, and reports each mode at SS and FF as the sign-off command reads them. `make finish` fills the block and writes the final database, DEF and GDS. `make views` builds the hand-off views from the final database, among them a self-contained SDC for each mode and corner (`func_ss.sdc`, `func_ff.sdc`, `shift_ss.sdc`, `shift_ff.sdc`) written from the extracted layout's timing session, and reads them back (`make check-views`; `make check-views-damaged` shows the read-back failing on damaged copies). `make signoff` rebuilds everything from a clean checkout to the views, runs the whole sign-off with `--record`, then `make own-checks` (the floorplan and clock scripts on the final database at SS and FF, the scan shift simulation, and the four-state reset and divider phase simulations) and `make check-views`. In run r09, `make signoff` from an empty build folder took about 3 hours 20 minutes on this machine: `make finish` 113 minutes, the views about 9 at `make -j 5`, the sign-off command 69 at `-j 10`, the own checks and the read-back 11. In run r08, `make signoff` with the layout already built took 140 minutes: the sign-off command 120 at `-j 10`, then the own checks and the views' read-back 20. In run r07, `make finish` took 233 minutes from an empty build folder (placement 41, routing 64 and the ECO 80 at 12 threads), the views 10 at `make -j 8`, the function checks of the sign-off command 64 at `-j 3` beside the layout, and the own checks about 20; in run r08 the `eco_fix` stage took about 70 minutes (extraction 10, repair 17, detailed route 39 with its pin access) and the finish 12.
 
 Tools the project needs, all used where they are installed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU Make, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (its LEF, Liberty and GDS are read in place and never copied).
 
