@@ -120,10 +120,10 @@ Tools the project needs, all used where they are installed: the machine's `signo
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking testbench, its reference model and the SRAM simulation models |
 | `model/` | the bit-exact reference model, the prototype generator and the case generator |
-| `tests/` | case files (`tests/cases/`), the scan shift, divider phase and four-state reset simulations |
+| `tests/` | case files (`tests/cases/`), the scan shift, divider phase and four-state reset simulations, the damaged-views test, and the workload clock-activity probe (`tests/power_activity/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the Tcl flow, one file per stage |
-| `scripts/` | the project's own checks of the layout |
+| `scripts/` | the project's own checks of the layout and the views, the layout picture, and the power breakdown record (`power_breakdown.tcl`, `power_breakdown.py`) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs, run records and the layout picture |
