@@ -41,7 +41,7 @@ Views
 
 Each Liberty file is written from the extracted layout with one corner loaded, from the mode's SDC without its driving cells, so that an arc does not count the port's driver twice. The node's flat timing should read the netlist and the SPEF of the same corner. In the sign-off command's reading of r08, hold inside the block has +9.9 ps of slack at FF in ``func`` and +5.9 ps in ``shift`` (+33.9 and +19.2 ps at SS), and flat timing of a node can read a few ps worse than the block alone, so the node's flat timing should be read with the block's netlist and SPEF before the node's hold is signed off.
 
-A Liberty arc has one delay table, and the model's clock-to-output tables come from the late analysis. Read alone, the model therefore gives a top the late delay at the block's outputs for its hold checks too: on r08's layout that was later than the layout's own early path by up to 17.4 ps at SS and 8.5 ps at FF in ``func`` (``ahb_hresp``, ``m_axis_tlast``) and 23.5 and 12.8 ps in ``shift`` (``scan_out[7]``), so a top's hold at those outputs would read that much better than it is (``runs/p02-views-early.rst``). Each model therefore has an early view, the same model whose clock-to-output delay tables are moved earlier, at each load index, by the gap between the late and the early analysis measured on the layout at that load. A top reads both, one corner at a time::
+A Liberty arc has one delay table, and the model's clock-to-output tables come from the late analysis. Read alone, the model therefore gives a top the late delay at the block's outputs for its hold checks too: on r08's layout that was later than the layout's own early path by up to 17.4 ps at SS and 8.5 ps at FF in ``func`` (``ahb_hresp``, ``m_axis_tlast``) and 23.5 and 12.8 ps in ``shift`` (``scan_out[7]``), so a top's hold at those outputs would read that much better than it is (``runs/p02-views-early.rst``). Each model therefore has an early view, the same model whose clock-to-output delay tables are moved so that, at the pin's capacitance plus the mode's 4 fF output load, they give the layout's early arrival. The model's own tables are moved the same way to the layout's late arrival: OpenSTA's ``write_timing_model`` lumps the output net into the pin's capacitance, and its late tables came out up to 2.17 ps early against the layout at SS and 2.13 ps at FF on outputs whose net runs far from the pin (``m_axis_tdata[9]``, run r11). Both views keep the model's load dependence, so at an output load other than 4 fF they can differ from the layout by that dependence's own error, which has not been measured. A top reads both, one corner at a time::
 
    read_liberty -max views/sbc_func_ss.lib
    read_liberty -min views/sbc_func_ss_early.lib
@@ -57,7 +57,7 @@ The delivered SDC is the project's own SDC of the mode as the block's timing rea
 
 Everything else is as in the project's SDC, with every object named in full and the units given as ps and fF; in ``shift`` every clock gate's test enable is held at 0, as the block's own timing holds it, since with the enable at 1 the gates' timing model passes no clock edge. The SDC names pins inside the block and serves flat timing only; a node that reads the Liberty models sets its own budgets at the block's ports.
 
-The views are read back by ``make check-views``. The LEF's and the GDS's pin names equal the final netlist's ports, every pin lies on the block's edge, and the LEF leaves the reserved M7 stripes open. Each Liberty model with its early view, instanced alone in OpenSTA with the mode's clocks and budgets, gives each port clock's worst port-to-register and register-to-port setup path, and the hold slack at every output arc and every input hold check of the model, within 2 ps of the block's own extracted timing of the same port. A port with an arc in the model that is not compared fails the check.
+The views are read back by ``make check-views``. The LEF's and the GDS's pin names equal the final netlist's ports, every pin lies on the block's edge, and the LEF leaves the reserved M7 stripes open. Each Liberty model with its early view, instanced alone in OpenSTA with the mode's clocks and budgets, gives each port clock's worst port-to-register and register-to-port setup path, the setup and the hold slack at every output arc and the hold slack at every input hold check of the model, within 2 ps of the block's own extracted timing of the same port. A port with an arc in the model that is not compared fails the check.
 
 The read-back reads each delivered SDC in plain OpenSTA with ``sbc.v``, the kit's and the SRAMs' Liberty of its corner and the SPEF of that corner. It fails on any warning while the SDC and the SPEF are read, on a command that differs from what the layout's own timing session writes from the project's SDC, and on any port or clock whose worst setup or hold slack is more than 2 ps from the flat layout's, extracted and timed with the project's SDC in OpenROAD.
 

@@ -54,9 +54,19 @@ define view_model
 	@grep "^views:" $(VIEWS_WORK)/$(1)_$(2).log
 endef
 
+# the layout's clock-to-output arrivals at the mode's own output load, which the early view is moved to
+define view_arrivals
+$(VIEWS_WORK)/sbc_$(1)_$(2).arrivals: $(VIEW_INPUTS) $(3)
+	VIEW_STEP=arrivals VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $$(VIEWS_WORK)/arrivals_$(1)_$(2).log > /dev/null
+	@grep "^views:" $$(VIEWS_WORK)/arrivals_$(1)_$(2).log
+endef
+$(foreach corner,ss ff,$(eval $(call view_arrivals,func,$(corner),$(SDC_FILE))))
+$(foreach corner,ss ff,$(eval $(call view_arrivals,shift,$(corner),$(SHIFT_SDC_FILE))))
+
 # a session writes the model and its early view together
 define view_rule
-$(VIEWS_DIR)/sbc_$(1)_$(2).lib $(VIEWS_DIR)/sbc_$(1)_$(2)_early.lib &: $(VIEW_INPUTS) $(VIEWS_WORK)/$(1).sdc
+$(VIEWS_DIR)/sbc_$(1)_$(2).lib $(VIEWS_DIR)/sbc_$(1)_$(2)_early.lib &: $(VIEW_INPUTS) $(VIEWS_WORK)/$(1).sdc \
+		$(VIEWS_WORK)/sbc_$(1)_$(2).arrivals
 	$$(call view_model,$(1),$(2))
 endef
 $(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call view_rule,$(mode),$(corner)))))

@@ -209,6 +209,63 @@ if {$step eq "abstract"} {
 
 extract_layout
 
+# layout arrivals at the output budget, for the early views
+# the mode's sdc without its drivers, as a top reads the block, and with its loads, which it sets before the port
+# budgets' reference registers are picked and so before the first timing update: a set_load given after it leaves the
+# reduced parasitics of the port's net at the old load below the extracted net's capacitance, and drops the net above
+# it (m_axis_tdata[9] at FF read the same arrival at 0, 4 and 8 fF, and 4 ps less at 12 fF with no wire delay)
+if {$step eq "arrivals"} {
+    set mode $::env(VIEW_MODE)
+    set sdc $::env([expr {$mode eq "shift" ? "SHIFT_SDC_FILE" : "SDC_FILE"}])
+    set handle [open $sdc]
+    set lines [split [read $handle] \n]
+    close $handle
+    set budgets [regexp -all -inline -line {^set_load\s+([0-9.]+)\s+\[all_outputs\]$} [join $lines \n]]
+    if {[llength $budgets] != 2} {
+        error "$sdc: [expr {[llength $budgets] / 2}] set_load lines on all outputs, one expected"
+    }
+    set handle [open $work/sbc_${mode}_$corners.arrivals.sdc w]
+    puts $handle [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell }] \n]
+    close $handle
+    if {$mode eq "shift"} {
+        open_clock_gates
+    }
+    set ::clock_tree_built 1
+    read_sdc $work/sbc_${mode}_$corners.arrivals.sdc
+    set_propagated_clock [all_clocks]
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set_timing_derate -early -cell_delay 1.0 [get_lib_cells {*/fakeram7_* */fakeregfile_*}]
+    set_timing_derate -late -cell_delay 1.0 [get_lib_cells {*/fakeram7_* */fakeregfile_*}]
+
+    set lines [list "budget [lindex $budgets 1]"]
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_generated]} continue
+        foreach source [get_property $clock sources] {
+            foreach port [get_ports -filter "direction == output"] {
+                set found {}
+                foreach edge {rise fall} {
+                    foreach delay {min max} {
+                        set end [lindex [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay] 0]
+                        if {$end eq "" || [$end is_unconstrained]} break
+                        lappend found [format %.5f [expr {[$end data_arrival_time] * 1e12}]]
+                    }
+                }
+                if {[llength $found] == 4} {
+                    lappend lines "[get_full_name $port] [get_full_name $source] $found"
+                }
+            }
+        }
+    }
+    set path $work/sbc_${mode}_$corners.arrivals
+    set handle [open $path.part w]
+    puts $handle [join $lines \n]
+    close $handle
+    file rename -force $path.part $path
+    puts "views: sbc_${mode}_$corners.arrivals, [expr {[llength $lines] - 1}] clock-to-output arcs at [lindex $budgets 1] fF"
+    exit
+}
+
 # parasitics
 if {$step eq "spef"} {
     set path $views/sbc_$corners.spef
@@ -284,22 +341,30 @@ set_timing_derate -early -cell_delay 1.0 [get_lib_cells {*/fakeram7_* */fakeregf
 set_timing_derate -late -cell_delay 1.0 [get_lib_cells {*/fakeram7_* */fakeregfile_*}]
 set nominal [port_checks $ports]
 
-# clock-to-output tables for the early view
-# a liberty arc has one delay table, and write_timing_model fills it from the late analysis, so a top that reads only
-# that model times its hold checks at the block's outputs with the late delays (23.5 ps later than the layout's
-# early path on scan_out[7] in shift at SS, in run r08). The early view holds the same model, for the top to read with read_liberty -min,
-# with each clock-to-output delay table moved earlier by the gap between the late and the early analysis, both
-# measured here at no derate, as the model is, on the same path end and the same port load. The model's own load
-# dependence is kept: it differs from a port load set here (OpenSTA's port load and the extracted net's capacitance
-# combine differently in the two, by up to 15 ps at the smallest load on irq at SS), and the gap takes the same
-# difference on both sides. scripts/check_views.py holds the early view to the layout's early paths.
-# The transition tables are kept from the late analysis.
+# clock-to-output tables at the layout's arrivals
+# write_timing_model lumps the output net into the pin's capacitance, so its late tables lie up to 2.2 ps early against
+# the layout at the mode's output budget where the net runs far from the pin (m_axis_tdata[9] in run r11). Each table
+# is moved so that, at the pin's capacitance and the budget, it gives the layout's late arrival at no derate, as the
+# model is, and keeps the model's own load dependence. The layout's arrivals come from a session of their own (the
+# arrivals step above). A liberty arc has one delay table, filled from the late analysis, so a top that reads only the
+# model times its hold checks at the block's outputs with the late delays (23.5 ps later than the layout's early path
+# on scan_out[7] in shift at SS, in run r08). The early view holds the same model, for the top to read with
+# read_liberty -min, with each table moved once more, to the layout's early arrival. The transition tables are kept
+# from write_timing_model.
 set arcs {}
 set arc_pin ""
 set arc_related ""
+set pin_caps {}
 foreach line $model {
     regexp {^\s*pin\("(.*)"\)} $line -> arc_pin
+    # a bus group's own capacitance is no pin's
+    if {[regexp {^\s*bus\(} $line]} {
+        set arc_pin ""
+    }
     regexp {related_pin : "(.*)";} $line -> arc_related
+    if {[regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+);} $line -> cap] && $arc_pin ne ""} {
+        dict set pin_caps $arc_pin $cap
+    }
     if {[regexp {timing_type : (\w+);} $line -> arc_type] && [regexp {_edge$} $arc_type]} {
         if {$arc_type ne "rising_edge"} {
             error "$library: $arc_pin has a $arc_type arc, which the early view does not measure"
@@ -317,33 +382,73 @@ foreach line $model {
 if {![dict size $arcs]} {
     error "$library: no clock-to-output arc in the model"
 }
-set port_clocks {}
-foreach clock [all_clocks] {
-    if {[get_property $clock is_generated]} continue
-    foreach source [get_property $clock sources] {
-        dict set port_clocks [get_full_name $source] $clock
-    }
+
+set handle [open $work/$library.arrivals]
+set arrival_lines [split [string trimright [read $handle] \n] \n]
+close $handle
+if {![regexp {^budget ([0-9.]+)$} [lindex $arrival_lines 0] -> budget]} {
+    error "$library: no budget line in $library.arrivals"
 }
-set tables {}
-foreach load $table_loads {
-    set_load $load [get_ports [lmap arc [dict keys $arcs] {lindex $arc 0}]]
-    foreach arc [dict keys $arcs] {
-        lassign $arc pin related
-        if {![dict exists $port_clocks $related]} {
-            error "$library: $related, related to $pin, is not a clock's source"
-        }
-        foreach edge {rise fall} {
-            foreach delay {max min} {
-                set end [lindex [find_timing_paths -from [dict get $port_clocks $related] -${edge}_to [get_ports $pin] \
-                    -path_delay $delay] 0]
-                if {$end eq "" || [$end is_unconstrained]} {
-                    error "$library: no $delay path from $related to $edge at $pin"
-                }
-                dict lappend tables [list $pin $related cell_$edge $delay] [expr {[$end data_arrival_time] * 1e12}]
-            }
-        }
+set arrivals {}
+foreach line [lrange $arrival_lines 1 end] {
+    if {[llength $line] != 6} {
+        error "$library: unread line in $library.arrivals: '$line'"
     }
+    lassign $line pin related rise_min rise_max fall_min fall_max
+    dict set arrivals [list $pin $related cell_rise] [list $rise_min $rise_max]
+    dict set arrivals [list $pin $related cell_fall] [list $fall_min $fall_max]
 }
+
+# a one-dimensional table's value, as a timer interpolates and extrapolates it
+proc table_value {indices values load} {
+    set last [expr {[llength $indices] - 2}]
+    for {set segment 0} {$segment < $last && $load > [lindex $indices [expr {$segment + 1}]]} {incr segment} {}
+    set x0 [lindex $indices $segment]
+    set x1 [lindex $indices [expr {$segment + 1}]]
+    set y0 [lindex $values $segment]
+    set y1 [lindex $values [expr {$segment + 1}]]
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# each clock-to-output table moved by its offset from the layout at the budget, late or early
+proc move_tables {lines delay} {
+    set table_pin ""
+    set table_related ""
+    set table_type ""
+    set offsets {}
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        regexp {^\s*pin\("(.*)"\)} $line -> table_pin
+        regexp {related_pin : "(.*)";} $line -> table_related
+        regexp {timing_type : (\w+);} $line -> table_type
+        if {$table_type ne "rising_edge" || ![regexp {^\s*(cell_rise|cell_fall)\(template_\d+\)} $line -> table]} continue
+        incr index 2
+        if {![regexp {^(\s*)values\("(.*)"\);} [lindex $lines $index] -> indent values]} {
+            error "$::library: no values under the $table table of $table_pin"
+        }
+        set key [list $table_pin $table_related $table]
+        if {![dict exists $::arrivals $key]} {
+            error "$::library: no layout arrival for the $table table of $table_pin from $table_related"
+        }
+        if {![dict exists $::pin_caps $table_pin]} {
+            error "$::library: $table_pin has no capacitance in the model"
+        }
+        set values [lmap value [split $values ,] {string trim $value}]
+        if {[llength $values] != [llength $::table_loads]} {
+            error "$::library: the $table table of $table_pin has [llength $values] values for [llength $::table_loads] loads"
+        }
+        set arrival [lindex [dict get $::arrivals $key] [expr {$delay eq "max"}]]
+        set offset [expr {[table_value $::table_loads $values [expr {[dict get $::pin_caps $table_pin] + $::budget}]] - $arrival}]
+        lappend offsets $offset
+        lset lines $index "${indent}values(\"[join [lmap value $values {format %.5f [expr {$value - $offset}]}] ,]\");"
+    }
+    if {[llength $offsets] != 2 * [dict size $::arcs]} {
+        error "$::library: [llength $offsets] delay tables moved, [expr {2 * [dict size $::arcs]}] expected"
+    }
+    return [list $lines $offsets]
+}
+
+lassign [move_tables $model max] model late_offsets
 
 # liberty as delivered
 # the supplies become pg pins, and the area is the block's outline, where the model gives the cells' area without the
@@ -416,52 +521,13 @@ for {set index 0} {$index < [llength $model]} {incr index} {
     lappend delivered $line
 }
 
-# the early view: the model's delay tables less the late-to-early gap
-set early_lines {}
-set table_pin ""
-set table_related ""
-set table_type ""
-set measured 0
-set gaps {}
-for {set index 0} {$index < [llength $delivered]} {incr index} {
-    set line [lindex $delivered $index]
-    if {[regexp {^(\s*)library \((.*)\) \{$} $line -> indent name]} {
-        if {$name ne $library} {
-            error "$library: the model is named $name"
-        }
-        lappend early_lines "${indent}library (${library}_early) \{"
-        continue
-    }
-    regexp {^\s*pin\("(.*)"\)} $line -> table_pin
-    regexp {related_pin : "(.*)";} $line -> table_related
-    regexp {timing_type : (\w+);} $line -> table_type
-    lappend early_lines $line
-    if {$table_type eq "rising_edge" && [regexp {^\s*(cell_rise|cell_fall)\(template_\d+\)} $line -> table]} {
-        lappend early_lines [lindex $delivered [incr index]]
-        set line [lindex $delivered [incr index]]
-        if {![regexp {^(\s*)values\("(.*)"\);} $line -> indent values]} {
-            error "$library: no values under the $table table of $table_pin"
-        }
-        set early {}
-        foreach value [split $values ,] late [dict get $tables [list $table_pin $table_related $table max]] \
-            soon [dict get $tables [list $table_pin $table_related $table min]] {
-            if {$value eq "" || $late eq "" || $soon eq ""} {
-                error "$library: the $table table of $table_pin has [llength [split $values ,]] values for [llength $table_loads] loads"
-            }
-            set gap [expr {$late - $soon}]
-            if {$gap < 0} {
-                error [format "%s: the early analysis is %.4f ps later than the late one, %s of %s" $library [expr {-$gap}] $table $table_pin]
-            }
-            lappend gaps $gap
-            lappend early [format %.5f [expr {[string trim $value] - $gap}]]
-        }
-        lappend early_lines "${indent}values(\"[join $early ,]\");"
-        incr measured
-    }
+# the early view
+lassign [move_tables $delivered min] early_lines early_offsets
+set header [lsearch -regexp $early_lines {^\s*library \(}]
+if {$header < 0 || ![regexp {^(\s*)library \((.*)\) \{$} [lindex $early_lines $header] -> indent name] || $name ne $library} {
+    error "$library: no library group named $library in the model"
 }
-if {$measured != 2 * [dict size $arcs]} {
-    error "$library: $measured delay tables replaced, [expr {2 * [dict size $arcs]}] expected"
-}
+lset early_lines $header "${indent}library (${library}_early) \{"
 set early_lines [lreplace $early_lines 0 0 "/* $banner; the early view of $library.lib, for read_liberty -min */"]
 
 foreach {name lines} [list $library $delivered ${library}_early $early_lines] {
@@ -471,5 +537,7 @@ foreach {name lines} [list $library $delivered ${library}_early $early_lines] {
     close_view $lib $path
 }
 puts [format "views: %s.lib, %d checks derated, nominal within %.4f ps of write_timing_model" $library $replaced $worst]
-puts [format "views: %s_early.lib, %d delay tables moved earlier by %.2f to %.2f ps" $library $measured \
-    [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
+puts [format "views: %s.lib, %d delay tables moved by %+.2f to %+.2f ps to the layout's late arrival at %s fF" $library \
+    [llength $late_offsets] [expr {-[tcl::mathfunc::max {*}$late_offsets]}] [expr {-[tcl::mathfunc::min {*}$late_offsets]}] $budget]
+puts [format "views: %s_early.lib, %d delay tables moved earlier by %.2f to %.2f ps" $library [llength $early_offsets] \
+    [tcl::mathfunc::min {*}$early_offsets] [tcl::mathfunc::max {*}$early_offsets]]

@@ -15,9 +15,9 @@ FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # slack in the model against the flat layout on the same path
-# the setup arcs are the flat layout's own worst checks, so the two differ by the model's rounding alone. The
-# clock-to-output tables take the load as one lumped capacitance where the layout has the extracted net, and
-# interpolate between load points, which put the model up to 1.2 ps early at SS.
+# the setup and hold checks are the flat layout's own, so the two differ by the model's rounding alone. The
+# clock-to-output tables are moved to the layout's arrivals at the sdc's output load, which this check sets too, so
+# they differ there by the rounding alone. Another load is not checked.
 TOLERANCE_PS = 2.0
 
 # edges of the floorplan's pin groups
@@ -366,20 +366,23 @@ foreach port $inputs {{
             [expr {{[$start arrival] * 1e12}}] [get_full_name [$end pin]]]
     }}
 }}
-foreach port $outputs {{
-    set worst {{}}
-    foreach end [find_timing_paths -to $port -path_delay min -group_path_count 1 -endpoint_path_count 1] {{
-        if {{[$end is_unconstrained] || ![$end is_output_delay]}} continue
-        set clock [port_clock [get_property $end startpoint_clock]]
-        if {{$clock eq ""}} continue
-        if {{![dict exists $worst $clock] || [$end slack] < [[dict get $worst $clock] slack]}} {{
-            dict set worst $clock $end
+# setup at every output as well, which reads every late clock-to-output table
+foreach {{kind delay}} {{hold_output min setup_output max}} {{
+    foreach port $outputs {{
+        set worst {{}}
+        foreach end [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {{
+            if {{[$end is_unconstrained] || ![$end is_output_delay]}} continue
+            set clock [port_clock [get_property $end startpoint_clock]]
+            if {{$clock eq ""}} continue
+            if {{![dict exists $worst $clock] || [$end slack] < [[dict get $worst $clock] slack]}} {{
+                dict set worst $clock $end
+            }}
         }}
-    }}
-    dict for {{clock end}} $worst {{
-        puts [format "hold_output %s %s %.4f %.4f %.4f %s" $clock [get_full_name $port] [expr {{[$end slack] * 1e12}}] \
-            [expr {{[$end data_arrival_time] * 1e12}}] [expr {{[$end data_required_time] * 1e12}}] \
-            [get_full_name [[[$end path] start_path] pin]]]
+        dict for {{clock end}} $worst {{
+            puts [format "%s %s %s %.4f %.4f %.4f %s" $kind $clock [get_full_name $port] [expr {{[$end slack] * 1e12}}] \
+                [expr {{[$end data_arrival_time] * 1e12}}] [expr {{[$end data_required_time] * 1e12}}] \
+                [get_full_name [[[$end path] start_path] pin]]]
+        }}
     }}
 }}
 puts "generated $generated"
@@ -465,7 +468,7 @@ def wrapper_script(library, early, netlist, constraints, inputs, outputs):
 
 # ports with an arc in the early view: clock-to-output arcs and the hold checks at inputs, each with its clock
 def model_arcs(path):
-    arcs = {"hold_input": set(), "hold_output": set()}
+    arcs = {"hold_input": set(), "hold_output": set(), "setup_output": set()}
     pin = related = None
     for line in path.read_text().splitlines():
         found = re.match(r'\s*pin\("(.*)"\)', line)
@@ -477,6 +480,7 @@ def model_arcs(path):
         found = re.search(r"timing_type : (\w+);", line)
         if found and found.group(1) in ("rising_edge", "falling_edge"):
             arcs["hold_output"].add((pin, related))
+            arcs["setup_output"].add((pin, related))
         elif found and found.group(1) in ("hold_rising", "hold_falling"):
             arcs["hold_input"].add((pin, related))
     return arcs
@@ -506,15 +510,15 @@ def check_liberty(args, work, mode, corner, names, declared):
         words = line.split()
         if words[:1] in (["input"], ["hold_input"]):
             inputs.append((words[0], words[1], words[2], float(words[3]), float(words[4]), words[5]))
-        elif words[:1] in (["output"], ["hold_output"]):
+        elif words[:1] in (["output"], ["hold_output"], ["setup_output"]):
             outputs.append((words[0], words[1], words[2], float(words[3]), float(words[4]), float(words[5]), words[6]))
         elif words[:1] == ["generated"]:
             generated = int(words[1])
         elif words[:1] == ["hold_generated"] and words[1] not in hold_generated:
             hold_generated.append(words[1])
     kinds = {entry[0] for entry in inputs + outputs}
-    if kinds != {"input", "output", "hold_input", "hold_output"} or generated is None:
-        raise RuntimeError(f"flat {mode} {corner}: only {sorted(kinds)} of the four path kinds, see {work}/flat_{mode}_{corner}.log")
+    if kinds != {"input", "output", "hold_input", "hold_output", "setup_output"} or generated is None:
+        raise RuntimeError(f"flat {mode} {corner}: only {sorted(kinds)} of the five path kinds, see {work}/flat_{mode}_{corner}.log")
     constraints, clocks = wrapper_constraints(sdc_text)
     script = wrapper_script(library, early, wrapper_netlist(work, names, declared), constraints, inputs, outputs)
     (work / f"wrapper_{mode}_{corner}.tcl").write_text(script)
@@ -523,10 +527,10 @@ def check_liberty(args, work, mode, corner, names, declared):
     model = {}
     for line in text.splitlines():
         words = line.split()
-        if words[:1] in (["input"], ["output"], ["hold_input"], ["hold_output"]) and len(words) == 4:
+        if words[:1] in (["input"], ["output"], ["hold_input"], ["hold_output"], ["setup_output"]) and len(words) == 4:
             model[(words[0], words[1], words[2])] = None if words[3] == "none" else float(words[3])
     results = []
-    compared = {"hold_input": {}, "hold_output": {}}
+    compared = {"hold_input": {}, "hold_output": {}, "setup_output": {}}
     for direction, entries in (("input", inputs), ("output", outputs)):
         for entry in entries:
             kind, clock, port, slack = entry[:4]
@@ -537,7 +541,7 @@ def check_liberty(args, work, mode, corner, names, declared):
                 continue
             difference = found - slack
             if kind in compared:
-                # every port's hold is summed up below, and shown alone only when it fails
+                # every port's hold and output setup is summed up below, and shown alone only when it fails
                 compared[kind][(port, clock)] = (slack, found, difference, path)
                 if abs(difference) > TOLERANCE_PS:
                     results.append((False, f"{mode} {corner} {kind:11} {clock:8} flat {slack:9.2f} ps  model {found:9.2f} ps  "
@@ -554,11 +558,13 @@ def check_liberty(args, work, mode, corner, names, declared):
             results.append((abs(largest[2]) <= TOLERANCE_PS,
                             f"{mode} {corner} {kind:11} {clock:8} {len(group):3} ports, worst flat {worst[0]:9.2f} ps  "
                             f"model {worst[1]:9.2f} ps at {worst[3]}; largest difference {largest[2]:+6.2f} at {largest[3]}"))
-    arcs = model_arcs(early)
-    for kind, side in (("hold_output", "clock-to-output arcs"), ("hold_input", "input hold checks")):
+    arcs = {**model_arcs(early), "setup_output": model_arcs(library)["setup_output"]}
+    for kind, view, side, check_name in (("hold_output", early, "clock-to-output arcs", "hold"),
+                                         ("hold_input", early, "input hold checks", "hold"),
+                                         ("setup_output", library, "clock-to-output arcs", "setup")):
         missing = sorted(arcs[kind] - set(compared[kind]))
-        results.append((not missing, f"{mode} {corner} {early.name}: {len(set(compared[kind]) & arcs[kind])} of "
-                                     f"{len(arcs[kind])} {side} compared with the flat layout's hold"
+        results.append((not missing, f"{mode} {corner} {view.name}: {len(set(compared[kind]) & arcs[kind])} of "
+                                     f"{len(arcs[kind])} {side} compared with the flat layout's {check_name}"
                                      + (f"; not compared: {', '.join(f'{port} ({clock})' for port, clock in missing[:8])}" if missing else "")))
     results.append((generated == 0 and not hold_generated,
                     f"{mode} {corner} input paths into generated clocks' registers, which the model has no arc for: "
