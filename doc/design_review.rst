@@ -156,7 +156,7 @@ The power plan of release 1.1 was reviewed once by a reader who had no part in i
      - At a release only the locked bench counts for mutants, so a survivor answered by another bench does not count, with 4 and 6 mutants of room in release 1.0.
      - minor
      - A survivor in new enable logic gets a better test in a bench of the project's own, listed with what it leaves to the locked bench.
-     - ``signoff run --release``, mutants
+     - ``signoff run --release``, mutants: 30 of 30 and 20 of 20 caught by the locked bench on release 1.1's layout (``runs/r11-release.txt``), one set aside by rule (a gate's test enable, scan mode only). No survivor, so no own bench was needed.
    * - P6
      - Threshold-voltage recovery on paths with slack would reach the divider flop and other clock cells, whose delays are in every div2 latency and the crossing skew.
      - minor

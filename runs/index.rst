@@ -247,6 +247,16 @@ Layout runs in order. Times are at SS after the stage named, with 5% OCV, 10% on
      - 0
      - 22,779 at 55%
      - ``r11-sram-gating.rst``
+   * - r12
+     - release 1.1 (commit 7cfe141)
+     - clean clone, ``make finish`` then ``make signoff``
+     - equal to r11 (DEF, netlist and GDS equal)
+     - 0
+     - shift +7.4, func +9.4
+     - —
+     - 0
+     - 22,779 at 55%
+     - ``r12-clean-checkout.rst``
 
 Function runs of the sign-off command:
 
@@ -321,6 +331,14 @@ Function runs of the sign-off command:
      - every check, ``--record``, on run r11's final layout at commit c38b3a5
      - SIGNOFF PASS: 29 pass, five not applicable, ``power_mw`` 63.371, setup +5.6 ps, hold +7.4 ps
      - ``r11-sram-gating.rst``, ``r11-signoff.txt``
+   * - sbc (r12)
+     - every check, ``--record``, in ``make signoff`` on a clean clone at commit 7cfe141
+     - SIGNOFF PASS: 29 pass, five not applicable, ``power_mw`` 63.371; ``runs/signoff.csv`` written with no change
+     - ``r12-clean-checkout.rst``, ``r12-signoff.txt``
+   * - release (r11)
+     - ``--release`` on r11's final layout at commit 7cfe141, ``-j 6``
+     - SIGNOFF PASS: 30 pass, four not applicable, nothing open, ``record`` 16 of 16
+     - ``r12-clean-checkout.rst``, ``r11-release.txt``
 
 Probes:
 
@@ -343,3 +361,7 @@ Probes:
      - release 1.0 built again from an empty build folder at commit 68ceec6 (run r10), the sign-off command's ``power`` check on it, and its power split by group, unit and tree
      - r10's LEF and Liberty equal the committed ones and ``power_mw`` is 82.245 again; SRAM clock pins 23.14 mW at every edge, register clock pins 6.82 mW, clock network 4.84 mW; SRAM clock gating estimated at 18.46 mW
      - ``p03-power-breakdown.rst``
+   * - p04
+     - the early views' miss on r11 traced; each clock-to-output table moved to the layout's late or early arrival at the 4 fF budget, measured with the load set before the first timing update; setup compared at every output
+     - the late model lay up to 2.17 ps early on outputs with long nets (``m_axis_tdata[9]``); after the fix every output's setup and hold within 0.00 ps on r11; seven damaged views fail
+     - ``p04-views-anchored.rst``

@@ -70,6 +70,8 @@ Views' read-back
 
 ``make check-views`` failed 4 lines of its new every-port hold comparison, all on one port at FF: the early views give ``m_axis_tdata[9]`` 2.02 ps less hold slack than the flat layout (77.21 against 79.24 ps in ``func``, and the same 2.02 ps in ``shift``), against a tolerance of 2.0 ps. The error is on the pessimistic side for a top's hold check. The delivered SDC read back in plain sta at 0.00 ps in all four cases. The cause has not been traced. The early view moves each clock-to-output table by the late-to-early gap measured at the table's load indices, and the port's load of 4 fF lies between indices, so the gap's curvature between them is the likely cause. The miss stands as a listed failure.
 
+Traced afterwards on the same layout (``p04-views-anchored.rst``): the likely cause above was wrong. The late model itself lay 2.1 ps early on this port, whose net runs far from its pin, and the per-load gaps had all been taken at one load. With every clock-to-output table moved to the layout's arrivals at the 4 fF budget, the read-back passes on r11.
+
 Sign-off
 --------
 
