@@ -83,6 +83,11 @@ set_max_delay 3200 -ignore_clock_latency -from [get_ports link_rst_n] -to $link_
 # asynchronous input, no hold relation to link_clk
 set_false_path -hold -from [get_ports link_rst_n] -to $link_reset_first
 
+# link_rst_n also gates m_axis_tvalid at the port, with no register between
+set_max_delay 3200 -ignore_clock_latency -from [get_ports link_rst_n] -to [get_ports m_axis_tvalid]
+# asynchronous input, no hold relation to link_clk
+set_false_path -hold -from [get_ports link_rst_n] -to [get_ports m_axis_tvalid]
+
 # hclk to core_clk: coefficient and swap handshakes
 set core_first [get_pins {*u_window.u_coef_req_sync.first_stage*/D *u_window.u_swap_req_sync.first_stage*/D}]
 set coefficient_request [get_cells {coef_write* coef_addr* coef_wdata*}]

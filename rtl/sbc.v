@@ -481,6 +481,12 @@ module sbc (
         .link_flush_req(link_flush_req)
     );
 
+    // tvalid is low from the moment link_rst_n asserts, ahead of its
+    // synchronizer, as AXI4-Stream asks during reset
+    wire stream_valid;
+
+    assign m_axis_tvalid = stream_valid & link_rst_n;
+
     sbc_stream u_stream (
         .scan_en(scan_en),
         .link_root(link_root),
@@ -499,7 +505,7 @@ module sbc (
         .flush_ack(flush_ack),
         .link_flush_req(link_flush_req),
         .m_axis_tdata(m_axis_tdata),
-        .m_axis_tvalid(m_axis_tvalid),
+        .m_axis_tvalid(stream_valid),
         .m_axis_tlast(m_axis_tlast),
         .m_axis_tready(m_axis_tready)
     );

@@ -142,9 +142,11 @@ module sbc_alloc (
     wire        map_go = map_pending & map_req_synced & ~token_go;
     wire [33:0] map_read_data;
 
+    // the map handshake runs through a core reset, so that a write made as
+    // the reset asserts is still acknowledged
     sbc_sync #(.WIDTH(1)) u_map_sync (
         .clk   (div2_root),
-        .clear (div2_reset),
+        .clear (1'b0),
         .d     (map_req),
         .q     (map_req_synced)
     );
@@ -168,7 +170,6 @@ module sbc_alloc (
             map_pending <= 1'b0;
             map_reading <= 1'b0;
             map_finishing <= 1'b0;
-            map_ack <= 1'b0;
         end else begin
             token_reading <= token_go;
             if (token_go) begin
@@ -186,12 +187,11 @@ module sbc_alloc (
             end else if (map_go || !map_req_synced) begin
                 map_pending <= 1'b0;
             end
-            if (!map_req_synced) begin
-                map_ack <= 1'b0;
-            end else if (map_finishing) begin
-                map_ack <= 1'b1;
-            end
         end
+        if (!map_req_synced)
+            map_ack <= 1'b0;
+        else if (map_finishing || (map_go && map_write))
+            map_ack <= 1'b1;
         if (token_reading) begin
             token_frame <= token_request_frame_sample;
             token_mask <= map_read_data[31:0];

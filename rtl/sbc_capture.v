@@ -58,8 +58,12 @@ module sbc_capture (
     end
 
     // Backlog in words written and not yet claimed by a started pair. A pair
-    // claims 16 words, and the newest of them holds its sample n_B.
+    // claims 16 words, and the newest of them holds its sample n_B. Once the
+    // claim is made, 120 words after it means that the word which overwrites
+    // the pair's oldest one is at most one word away.
     reg [15:0] backlog_words;
+
+    wire [15:0] backlog_next = backlog_words + {15'd0, history_write} - {11'd0, pair_start, 4'd0};
 
     always @(posedge core_root) begin
         if (core_reset) begin
@@ -67,9 +71,9 @@ module sbc_capture (
             samples_ready <= 1'b0;
             backlog_overrun <= 1'b0;
         end else begin
-            backlog_words <= backlog_words + {15'd0, history_write} - {11'd0, pair_start, 4'd0};
+            backlog_words <= backlog_next;
             samples_ready <= backlog_words >= 16'd16;
-            backlog_overrun <= backlog_words > 16'd120;
+            backlog_overrun <= backlog_next >= 16'd120;
         end
     end
 

@@ -57,21 +57,31 @@ module sbc_clocks (
         .q     (reset_request)
     );
 
-    // the dividers run for 16 core cycles of reset so that the divided domains
-    // take it, then stop low until release. the reset is stretched to cover the
-    // hold, and a thermometer times it because it fills with known ones after
-    // power-up.
+    // the dividers run for 16 core cycles of reset, then stop low. once the
+    // request has fallen they stop for one more cycle and run 16 with the
+    // reset still held, so that both divided domains take it after any
+    // power-up state of these registers, div4_reset is a level that hclk
+    // samples, and the release comes at the same divider phase every time.
     reg        core_reset_q;
     reg [15:0] reset_age;
+    reg [15:0] release_age;
 
-    wire hold_dividers = core_reset_q & reset_age[15];
+    wire hold_dividers = core_reset_q & reset_age[15] & ~release_age[0];
 
     always @(posedge core_root) begin
-        core_reset_q <= reset_request | (core_reset_q & ~reset_age[15]);
-        if (core_reset_q)
+        if (reset_request) begin
+            core_reset_q <= 1'b1;
             reset_age <= {reset_age[14:0], 1'b1};
-        else
+            release_age <= 16'b0;
+        end else if (core_reset_q && !reset_age[15]) begin
+            reset_age <= {reset_age[14:0], 1'b1};
+        end else if (core_reset_q && !release_age[15]) begin
+            release_age <= {release_age[14:0], 1'b1};
+        end else begin
+            core_reset_q <= 1'b0;
             reset_age <= 16'b0;
+            release_age <= 16'b0;
+        end
     end
 
     assign core_reset = core_reset_q;

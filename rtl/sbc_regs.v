@@ -147,6 +147,7 @@ module sbc_regs (
     reg [15:2] address;
     reg        write;
     reg [31:0] read_data;
+    reg [3:0]  abandon_wait;
 
     assign ahb_hreadyout = ready;
     assign ahb_hresp = error;
@@ -191,6 +192,7 @@ module sbc_regs (
             case (phase)
                 PHASE_IDLE: begin
                     error <= 1'b0;
+                    abandon_wait <= 4'd8;
                     if (accept) begin
                         address <= ahb_haddr[15:2];
                         write <= ahb_hwrite;
@@ -233,15 +235,20 @@ module sbc_regs (
                     end
                 end
 
+                // a request already raised when the core goes down may have
+                // been written by the far side before its reset, so its
+                // acknowledge is awaited for a few cycles before the ERROR
                 PHASE_MAP: begin
                     if (map_done) begin
                         map_req <= 1'b0;
                         phase <= PHASE_IDLE;
                         ready <= 1'b1;
-                    end else if (core_down) begin
+                    end else if (core_down && (!map_req || abandon_wait == 4'd0)) begin
                         map_req <= 1'b0;
                         phase <= PHASE_ERROR;
                         error <= 1'b1;
+                    end else if (core_down) begin
+                        abandon_wait <= abandon_wait - 4'd1;
                     end else if (!map_req && !map_ack_sync && quiet) begin
                         map_req <= 1'b1;
                     end
@@ -252,10 +259,12 @@ module sbc_regs (
                         coef_req <= 1'b0;
                         phase <= PHASE_IDLE;
                         ready <= 1'b1;
-                    end else if (core_down) begin
+                    end else if (core_down && (!coef_req || abandon_wait == 4'd0)) begin
                         coef_req <= 1'b0;
                         phase <= PHASE_ERROR;
                         error <= 1'b1;
+                    end else if (core_down) begin
+                        abandon_wait <= abandon_wait - 4'd1;
                     end else if (!coef_req && !coef_ack_sync && quiet) begin
                         coef_req <= 1'b1;
                     end
@@ -425,10 +434,13 @@ module sbc_regs (
     wire [2:0] status_sticky = status_take ? {1'b0, status_events[1:0]} : 3'd0;
     wire [2:0] sticky_next = sticky_kept | status_sticky | {swap_done, 2'b00};
     reg [1:0] active_skip;
+    reg       active_first;
 
     // a status snapshot may predate a swap or a configuration that the core
     // has already taken, so the copy ignores the next two transfers after
-    // either acknowledge unless a transfer reports the swap itself.
+    // either acknowledge unless a transfer reports the swap itself. after
+    // hresetn the first transfer is not used for the set either, because the
+    // core can make a swap as its request is dropped, after that snapshot.
     always @(posedge hclk) begin
         if (!hresetn) begin
             status_ack <= 1'b0;
@@ -440,6 +452,7 @@ module sbc_regs (
             map_read_class <= 2'd0;
             active_set <= 1'b0;
             active_known <= 1'b0;
+            active_first <= 1'b1;
             active_skip <= 2'd0;
         end else begin
             if (status_take)
@@ -455,8 +468,11 @@ module sbc_regs (
                 overruns <= status_overruns;
                 fill <= status_fill;
                 if (!active_known) begin
-                    active_set <= status_active_set;
-                    active_known <= 1'b1;
+                    active_first <= 1'b0;
+                    if (!active_first) begin
+                        active_set <= status_active_set;
+                        active_known <= 1'b1;
+                    end
                 end else if (configured && (active_skip == 2'd0 || status_events[2])) begin
                     active_set <= status_active_set;
                 end

@@ -123,6 +123,8 @@ module sbc_window (
             overrun_total <= 16'd0;
         end else begin
             pair_start <= start_now;
+            if (pair_active && pair_cycle == 7'd127 && pair_overrun)
+                overrun_total <= overrun_total + 16'd1;
             if (start_now) begin
                 pair_active <= 1'b1;
                 pair_cycle <= 7'd0;
@@ -131,8 +133,6 @@ module sbc_window (
                     next_early <= 1'b0;
                 if (frame_start)
                     frame_count <= frame_count + 16'd1;
-                if (backlog_overrun)
-                    overrun_total <= overrun_total + 16'd1;
             end else if (pair_active) begin
                 pair_cycle <= pair_cycle + 7'd1;
                 if (pair_cycle == 7'd127)
@@ -146,8 +146,14 @@ module sbc_window (
             pair_number <= next_number;
             pair_early <= next_early;
             pair_first <= frame_start;
-            pair_overrun <= backlog_overrun;
         end
+
+        // the history is judged from the second cycle, once the capture has
+        // taken the pair's claim, until the pair reads its oldest word
+        if (start_now)
+            pair_overrun <= 1'b0;
+        else if (pair_active && pair_cycle != 7'd0 && backlog_overrun)
+            pair_overrun <= 1'b1;
         if (frame_begin) begin
             frame_number <= next_frame;
             frame_mask <= next_mask;
@@ -199,9 +205,11 @@ module sbc_window (
     wire coef_request;
     wire swap_request;
 
+    // the coefficient handshake runs through a core reset, so that a write
+    // made as the reset asserts is still acknowledged
     sbc_sync #(.WIDTH(1)) u_coef_req_sync (
         .clk   (core_root),
-        .clear (core_reset),
+        .clear (1'b0),
         .d     (coef_req),
         .q     (coef_request)
     );
@@ -213,12 +221,13 @@ module sbc_window (
         .q     (swap_request)
     );
 
-    // swap, taken as a frame's first pair starts
+    // swap, taken as a frame's first pair starts. a request that hresetn
+    // drops before then is dropped here too.
     reg coef_active;
     reg swap_request_seen;
     reg swap_pending;
 
-    wire swap_now = frame_begin & swap_pending;
+    wire swap_now = frame_begin & swap_pending & swap_request;
 
     always @(posedge core_root) begin
         if (core_reset) begin
@@ -234,6 +243,8 @@ module sbc_window (
             end else begin
                 if (swap_request && !swap_request_seen)
                     swap_pending <= 1'b1;
+                else if (!swap_request)
+                    swap_pending <= 1'b0;
                 if (!swap_request)
                     swap_ack <= 1'b0;
             end
@@ -263,7 +274,6 @@ module sbc_window (
             access_pending <= 1'b0;
             access_issued <= 1'b0;
             access_done <= 1'b0;
-            coef_ack <= 1'b0;
         end else begin
             coef_request_seen <= coef_request;
             if (coef_request && !coef_request_seen)
@@ -272,10 +282,6 @@ module sbc_window (
                 access_pending <= 1'b0;
             access_issued <= access_go;
             access_done <= access_issued;
-            if (access_done)
-                coef_ack <= 1'b1;
-            else if (!coef_request)
-                coef_ack <= 1'b0;
         end
     end
 
@@ -318,6 +324,13 @@ module sbc_window (
         if (access_go)
             coef_ram_data <= access_data;
         coef_read_set <= coef_active;
+    end
+
+    always @(posedge core_root) begin
+        if (access_done || coef_ram_write != 2'b00)
+            coef_ack <= 1'b1;
+        else if (!coef_request)
+            coef_ack <= 1'b0;
     end
 
     sbc_ram_1p128x64 u_coef_ram0 (
