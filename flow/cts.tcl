@@ -520,13 +520,41 @@ proc register_latencies {} {
     set found {}
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         dict for {pin corners} $pins {
-            dict set found [[[sta::sta_to_db_pin $pin] getInst] getName] [list $clock [expr {1e12 * [dict get $corners ss]}]]
+            dict set found [[[sta::sta_to_db_pin $pin] getInst] getName] [list $clock [expr {1e12 * [dict get $corners ss]}] $pin]
         }
     }
     return $found
 }
 
-proc crossing_needs {latency} {
+# partners of each core register in either direction, from every register that starts the fan-in of a data input:
+# a register can take data from several leaves of the other side
+proc crossing_partners {latency} {
+    set partners {}
+    dict for {name entry} $latency {
+        lassign $entry clock value pin
+        if {$clock ni {core_clk div2_clk div4_clk}} continue
+        foreach data [get_pins -of_objects [$pin instance] -filter "direction == input"] {
+            if {$data eq $pin} continue
+            foreach start [get_fanin -to $data -flat -startpoints_only] {
+                if {[$start is_top_level_port]} continue
+                set launch [[[sta::sta_to_db_pin $start] getInst] getName]
+                if {![dict exists $latency $launch]} continue
+                set from [lindex [dict get $latency $launch] 0]
+                if {$from ni {core_clk div2_clk div4_clk} || ($from eq "core_clk") == ($clock eq "core_clk")} continue
+                if {$clock eq "core_clk"} {
+                    dict set partners $name $launch 1
+                } else {
+                    dict set partners $launch $name 1
+                }
+            }
+        }
+    }
+    return $partners
+}
+
+# for each core register: its largest and smallest offset from its partners beyond the means' offset, and how much
+# later it may be clocked before the pair with its earliest partner passes the limit
+proc crossing_needs {latency partners limit} {
     set sums {}
     dict for {name entry} $latency {
         lassign $entry clock value
@@ -534,43 +562,51 @@ proc crossing_needs {latency} {
     }
     set means [dict map {clock values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
     set needs {}
-    foreach divided {div2_clk div4_clk} {
-        set offset [expr {[dict get $means $divided] - [dict get $means core_clk]}]
-        foreach {from to} [list core_clk $divided $divided core_clk] {
-            foreach end [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
-                    -group_path_count 1000000 -endpoint_path_count 1] {
-                set path [$end path]
-                set data [sta::sta_to_db_pin [$path pin]]
-                if {[[$data getMTerm] getName] ne "D"} continue
-                set capture [$data getInst]
-                set launch [[sta::sta_to_db_pin [[$path start_path] pin]] getInst]
-                if {![dict exists $latency [$capture getName]] || ![dict exists $latency [$launch getName]]} continue
-                set core [expr {$from eq "core_clk" ? $launch : $capture}]
-                set other [expr {$from eq "core_clk" ? $capture : $launch}]
-                set excess [expr {[lindex [dict get $latency [$other getName]] 1] - [lindex [dict get $latency [$core getName]] 1] - $offset}]
-                set name [$core getName]
-                if {![dict exists $needs $name] || $excess > [lindex [dict get $needs $name] 0]} {
-                    dict set needs $name [list $excess [$core findITerm CLK]]
-                }
-            }
+    dict for {name others} $partners {
+        set core [lindex [dict get $latency $name] 1]
+        set excesses {}
+        set earliest inf
+        foreach other [dict keys $others] {
+            lassign [dict get $latency $other] clock value
+            lappend excesses [expr {$value - $core - ([dict get $means $clock] - [dict get $means core_clk])}]
+            set earliest [expr {min($earliest, $value)}]
         }
+        set room [expr {$limit - ($core - $earliest)}]
+        dict set needs $name [list [tcl::mathfunc::max {*}$excesses] [tcl::mathfunc::min {*}$excesses] $room \
+            [sta::sta_to_db_pin [lindex [dict get $latency $name] 2]]]
     }
     return $needs
 }
 
+set latency [register_latencies]
+set partners [crossing_partners $latency]
+puts "crossing pairs: [tcl::mathop::+ {*}[lmap others [dict values $partners] {dict size $others}]] over [dict size $partners] core registers"
+# a core register goes behind a buffer only if it can take the buffer's delay against its earliest partner; these
+# BUFx2 slvt buffers took 20 to 40 ps at SS on run r13's tree, the larger is taken
+set crossing_buffer_delay 40.0
 set crossing_buffers 0
 for {set round 0} {$round < 2} {incr round} {
-    set needs [crossing_needs [register_latencies]]
+    set needs [crossing_needs $latency $partners 80.0]
     set leaves {}
+    set conflicts 0
     foreach name [lsort [dict keys $needs]] {
-        lassign [dict get $needs $name] excess clock_pin
+        lassign [dict get $needs $name] excess least room clock_pin
         if {$excess <= 5.0} continue
+        if {$least < -5.0} {
+            puts [format "crossing register %s: partners on early and late leaves, %.1f to %.1f ps off the means" $name $least $excess]
+        }
+        if {$room < $crossing_buffer_delay} {
+            puts [format "crossing register %s: %.1f ps early but not buffered, its earliest partner would stand %.1f ps past the limit" \
+                $name $excess [expr {$crossing_buffer_delay - $room}]]
+            incr conflicts
+            continue
+        }
         if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
             error "crossing register $name has no clock pin CLK on a net"
         }
         dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
     }
-    puts "crossing registers round $round: [dict size $needs] core registers, [llength [concat {*}[dict values $leaves]]] more than 5 ps early on [dict size $leaves] leaves"
+    puts "crossing registers round $round: [dict size $needs] core registers, [llength [concat {*}[dict values $leaves]]] more than 5 ps early on [dict size $leaves] leaves, $conflicts held back"
     if {![dict size $leaves]} break
     dict for {net pins} $leaves {
         set sx 0
@@ -587,6 +623,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
     detailed_placement
     estimate_parasitics -placement
+    set latency [register_latencies]
 }
 report_tree_latency ss
 write_db $build/cts_tree.odb

@@ -100,6 +100,8 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         if {[dict exists $dividers $name]} continue
         set value [expr {[dict get $arrivals $corner] * 1e12}]
         dict set latency $name $value
+        dict set register_clock $name $clock
+        dict set register_pin $name $pin
         dict lappend domain $clock $value
         if {![dict exists $earliest $clock] || $value < [lindex [dict get $earliest $clock] 0]} {
             dict set earliest $clock [list $value $name]
@@ -124,40 +126,56 @@ dict for {clock values} $domain {
 }
 
 # skew at the core to divided crossings
-# a crossing register takes data from the other domain; its own arrival is set against its launcher's
-proc clock_pin_owner {pin} {
-    return [[[sta::sta_to_db_pin $pin] getInst] getName]
+# every pair of launching and capturing registers: each data input is traced back to all the registers that start
+# its fan-in, since a capture register can have launchers on several leaves
+set pairs {}
+dict for {capture pin} $register_pin {
+    set to [dict get $register_clock $capture]
+    if {$to ni {core_clk div2_clk div4_clk}} continue
+    foreach data [get_pins -of_objects [$pin instance] -filter "direction == input"] {
+        if {$data eq $pin} continue
+        foreach start [get_fanin -to $data -flat -startpoints_only] {
+            if {[$start is_top_level_port]} continue
+            set launch [[[sta::sta_to_db_pin $start] getInst] getName]
+            if {![dict exists $register_clock $launch]} continue
+            set from [dict get $register_clock $launch]
+            if {$from ni {core_clk div2_clk div4_clk} || ($from eq "core_clk") == ($to eq "core_clk")} continue
+            dict set pairs "$from $to" [list $launch $capture] [expr {abs([dict get $latency $capture] - [dict get $latency $launch])}]
+        }
+    }
 }
 
 foreach divided {div2_clk div4_clk} {
     set worst 0.0
-    set worst_pair ""
     set sides {}
     foreach {from to} [list core_clk $divided $divided core_clk] {
-        foreach end [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
-                -group_path_count 1000000 -endpoint_path_count 1] {
-            set path [$end path]
-            set data_pin [$path pin]
-            if {[[[sta::sta_to_db_pin $data_pin] getMTerm] getName] ne "D"} continue
-            set capture [clock_pin_owner $data_pin]
-            set launch [clock_pin_owner [[$path start_path] pin]]
-            if {![dict exists $latency $capture] || ![dict exists $latency $launch]} continue
-            set skew [expr {abs([dict get $latency $capture] - [dict get $latency $launch])}]
-            dict lappend sides $from [dict get $latency $launch]
-            dict lappend sides $to [dict get $latency $capture]
-            if {$skew > $worst} {
-                set worst $skew
-                set worst_pair "$launch to $capture"
+        if {![dict exists $pairs "$from $to"]} {
+            puts "$from to $to: no crossing pairs found"
+            continue
+        }
+        set found [dict get $pairs "$from $to"]
+        set side_worst 0.0
+        set side_pair ""
+        dict for {pair skew} $found {
+            lassign $pair launch capture
+            dict set sides $from $launch [dict get $latency $launch]
+            dict set sides $to $capture [dict get $latency $capture]
+            if {$skew >= $side_worst} {
+                set side_worst $skew
+                set side_pair "$launch to $capture"
             }
         }
+        puts [format "%s to %s: %d pairs, worst %5.1f ps, %s" $from $to [dict size $found] $side_worst $side_pair]
+        set worst [expr {max($worst, $side_worst)}]
     }
     if {![dict exists $sides $divided]} {
         puts "core_clk and $divided: no crossing registers found"
         incr misses
         continue
     }
-    puts [format "core_clk and %s crossings: core side mean %5.1f ps, %s side mean %5.1f ps, worst pair %s" $divided \
-        [mean [dict get $sides core_clk]] $divided [mean [dict get $sides $divided]] $worst_pair]
+    puts [format "core_clk and %s crossings: core side mean %5.1f ps over %d registers, %s side mean %5.1f ps over %d" $divided \
+        [mean [dict values [dict get $sides core_clk]]] [dict size [dict get $sides core_clk]] \
+        $divided [mean [dict values [dict get $sides $divided]]] [dict size [dict get $sides $divided]]]
     figure "core_clk to $divided crossing skew" $worst 80
 }
 

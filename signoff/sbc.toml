@@ -110,12 +110,6 @@ to = ["u_clocks.u_link_reset_sync.first_stage"]
 reason = "stream reset into its link_clk synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["link_rst_n"]
-to = ["m_axis_tvalid"]
-reason = "link_rst_n gates m_axis_tvalid at the port, with no register, so that TVALID is low at every link_clk edge in reset as AXI4-Stream asks; the stream logic takes the reset through its synchronizer, and the reset's minimum low time covers it (Interface, Stream port; Integration, Resets and bring-up)"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["cfg_req", "cfg_ack", "map_req", "map_ack", "coef_req", "coef_ack", "swap_req", "swap_ack", "status_req", "status_ack", "div4_reset",
     "flush_req", "flush_ack", "link_flush_req"]
