@@ -55,7 +55,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R9
      - A pair spans 544 samples, so a backlog threshold of 448 let 417 to 448 samples overwrite live taps without a flag.
      - minor
-     - Overrun above a backlog of 416.
+     - A pair is an overrun when sample *n*\ :sub:`B` + 480 is in the history as its second-to-last cycle begins, judged through the pair, so that a burst above the bank rate during the pair is flagged too (Specification, Input capture and history).
      - bench ``overrun``
    * - R10
      - An asynchronous divider reset made a runt pulse, and a two-bit counter made div4 rise on div2's falling edges.

@@ -121,14 +121,14 @@ Each data port is characterized with a BUFx2_ASAP7_75t_R driver and a 4 fF load.
 Resets and bring-up
 -------------------
 
-All resets are active low. ``core_rst_n`` and ``link_rst_n`` may assert and release at any time, because each passes a synchronizer inside. ``core_rst_n`` must stay low for at least 100 ns. ``hresetn`` must be released on an ``hclk`` edge, since the AHB slave takes it directly and it is timed as an AHB input with the 2.5 ns budget. Each reset may be applied alone and in any order, with the effects given in the specification's reset table.
+All resets are active low. ``core_rst_n`` and ``link_rst_n`` may assert and release at any time, because each passes a synchronizer inside. ``core_rst_n`` must stay low for at least 100 ns, and ``link_rst_n`` for at least 16 ns (five ``link_clk`` periods). ``hresetn`` must be released on an ``hclk`` edge, since the AHB slave takes it directly and it is timed as an AHB input with the 2.5 ns budget. Each reset may be applied alone and in any order, with the effects given in the specification's reset table.
 
-The divided clocks leave every core reset in the same phase to ``core_clk``, one core cycle after the synchronized reset releases, without a runt pulse. Frame timing after a reset relies on this. The evidence is the divider phase simulation of ``sbc_clocks`` with the kit's cell models, which pulses ``core_rst_n`` at random lengths and gaps and checks the divided clocks' first edges after each release:
+div2 and div4 rise together one core cycle after the core reset releases, so the divided clocks leave every core reset in the same phase to ``core_clk``, without a runt pulse. Frame timing after a reset relies on this. The evidence is the divider phase simulation of ``sbc_clocks`` with the kit's cell models, which pulses ``core_rst_n`` at random lengths and gaps and checks the divided clocks' first edges after each release:
 
 .. code-block:: text
 
    $ tests/divider_phase/run.sh build/divider_phase 1
-   divider_phase: seed 1, 601 pulses (139 of 100 ns, 162 over 1 us, 69 under 16 ns, 35 after a gap under 21 ns), 596 core resets, 596 releases, div2 and div4 rise together 1 core cycle after every release, shortest divided pulse 1.000 ns, 8/8 start phases: PASS
+   divider_phase: seed 1, 601 pulses (139 of 100 ns, 162 over 1 us, 69 under 16 ns, 35 after a gap under 21 ns), 570 core resets, 570 releases, div2 and div4 rise together 1 core cycle after every release, shortest divided pulse 1.000 ns, 8/8 start phases: PASS
 
 After the three resets, software waits for ``STATUS.CORE_DOWN`` to clear, writes ``BUDGET``, ``RATE`` and ``CLASS_BIAS``, loads the carrier map through the map window (``MAP_CLASS`` first, then the mask of each entry), loads a prototype into the shadow coefficient set through the coefficient window (the low half of each word first), and requests a swap with ``CTRL.SWAP``. The swap is taken when the first pair of a frame starts, so the converter may be started at once. ``model/prototype.py`` writes the project's prototype as 128 words.
 

@@ -83,11 +83,13 @@ A pair takes 128 core cycles in the window array, so the bank sustains 64 sample
 Input capture and history
 -------------------------
 
-``adc_data`` is a two's complement sample, taken when ``adc_valid`` is high on a core_clk edge. Samples are numbered from 0 after the core reset, from the first cycle in which ``core_reset`` is low (about four core cycles after ``core_rst_n`` rises). Sample *s* is stored in history SRAM *s*\ [5], word {*s*\ [9:6], *s*\ [4:2]}, 16-bit lane *s*\ [1:0], sign-extended to 16 bits. One word is written for every four samples, when lane 3 arrives.
+``adc_data`` is a two's complement sample, taken when ``adc_valid`` is high on a core_clk edge. Samples are numbered from 0 after the core reset, from the first cycle in which ``core_reset`` is low (about 19 core cycles after ``core_rst_n`` rises). Sample *s* is stored in history SRAM *s*\ [5], word {*s*\ [9:6], *s*\ [4:2]}, 16-bit lane *s*\ [1:0], sign-extended to 16 bits. One word is written for every four samples, when lane 3 arrives.
 
 History that precedes sample 0 reads as zero. A read of a word whose samples all have negative numbers returns zero to the window units, so the first frames after a reset are exact.
 
-The backlog at the start of a pair is the number of samples written after sample *n*\ :sub:`B`. A pair reads samples *n*\ :sub:`A` − 511 to *n*\ :sub:`B`, 544 samples, and its oldest word is read in its last cycle. During its 128 cycles at most 64 new samples arrive at the bank's rate. The history holds 1,024 samples, so the pair is safe if the backlog at its start is at most 1,024 − 544 − 64 = 416. A pair that starts with a backlog above 416 is an overrun: the ``OVERRUN`` status bit is set, the overrun counter counts the pair, and the frame that holds it carries the overrun flag in its header. The schedule does not skip samples.
+The backlog at the start of a pair is the number of samples written after sample *n*\ :sub:`B`. A pair reads samples *n*\ :sub:`A` − 511 to *n*\ :sub:`B`, 544 samples, and reads its oldest word in its last cycle. Sample *n*\ :sub:`B` + 484 completes the word that overwrites that oldest word. A pair is an overrun if sample *n*\ :sub:`B` + 480 has been written into the history when the pair's second-to-last cycle begins, so a pair that is not an overrun reads an intact history. At the bank's rate at most 64 samples arrive during a pair's 128 cycles, so only a pair that starts with a backlog above 415 can be an overrun. Above the bank's rate up to 128 samples arrive during a pair.
+
+An overrun pair sets the ``OVERRUN`` status bit and is counted in ``OVERRUNS`` as its last cycle ends, and the frame that holds it carries the overrun flag in its header. Only a frame with the overrun flag can differ from the exact result. Every sample is taken. The schedule skips none, and the bank catches up at its own rate.
 
 Analysis bank
 -------------
@@ -156,7 +158,7 @@ each product shifted before it is added. E and O are exact in 33 bits. The sub-b
    y[k] = \mathrm{sat}_{24}((E[k] + O[k]) >>> 5), \qquad
    y[31 - k] = \mathrm{sat}_{24}((E[k] - O[k]) >>> 5),
 
-where sat\ :sub:`24` clamps to −2\ :sup:`23` to 2\ :sup:`23` − 1. Band *k* covers 6.4\ *k* to 6.4(*k* + 1) MHz at 409.6 MS/s. With the project's prototype, a full-scale tone at a band centre peaks at 2\ :sup:`22.5` to 2\ :sup:`22.92` depending on its phase, at worst 0.46 dB below saturation (``model/check_model.py``), and every other band stays at least 80 dB lower.
+where sat\ :sub:`24` clamps to −2\ :sup:`23` to 2\ :sup:`23` − 1. Band *k* covers 6.4\ *k* to 6.4(*k* + 1) MHz at 409.6 MS/s. A full-scale tone (amplitude 2,047, rounded to whole samples) at a band centre gives a sinusoid at a quarter of the sub-band sample rate, so a frame's eight-sample peak falls by up to 3 dB with the tone's phase. Over every phase, the project's prototype and arithmetic give peaks of 2\ :sup:`22.43` to 2\ :sup:`22.93`, at worst 0.45 dB below saturation, and another band as little as 74.7 dB below the tone (band 12 with the tone at band 11's centre). ``model/tone_phases.py`` computes these figures.
 
 The transform emits a pair's 64 samples, block A's bands 0 to 31 and then block B's, one per div2 cycle, so a pair's output takes 64 div2 cycles, the length of the next pair.
 
@@ -168,23 +170,25 @@ The project's prototype is a 512-tap low-pass filter with its cut-off at half a 
 .. list-table::
    :header-rows: 1
 
-   * - Figure of the project's prototype (``model/prototype.py``)
+   * - Figure of the project's prototype
      - Value
    * - passband ripple, 0 to 1/512 of the sample rate
      - 0.00051 dB peak to peak
    * - stopband attenuation, 1/64 to 1/2 of the sample rate
      - 90.1 dB
-   * - −3 dB and −6 dB points at 409.6 MS/s
-     - 2.780 MHz and 3.200 MHz
+   * - half-power point (−3.01 dB) at 409.6 MS/s
+     - 2.778 MHz
+   * - half-amplitude point (−6.02 dB) at 409.6 MS/s, 1/128 of the sample rate
+     - 3.200 MHz
    * - sum of the taps
      - 1,992,528
 
 Coefficient sets and swap
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``u_coef_ram0`` and ``u_coef_ram1`` hold the active prototype and its shadow. AHB accesses reach only the shadow. ``CTRL.SWAP`` requests a swap. The request crosses to the core by a four-phase handshake and is taken at the start of the next frame's first pair, in the ungated schedule, so it is taken within one frame while samples flow. While it is pending, ``STATUS.SWAP_PENDING`` is set and coefficient writes end with an AHB ERROR, so the bus never waits on a frame boundary that may not come. A second request while one is pending joins it.
+``u_coef_ram0`` and ``u_coef_ram1`` hold the active prototype and its shadow. AHB accesses reach only the shadow. ``CTRL.SWAP`` requests a swap. The request crosses to the core by a four-phase handshake, and the core takes it as the next frame's first pair starts, in the ungated schedule, only while the synchronized request is high. A swap is taken within one frame while samples flow. A request that falls before it is taken, as when ``hresetn`` abandons it on the hclk side, is dropped by the core. While a swap is pending, ``STATUS.SWAP_PENDING`` is set and coefficient writes end with an AHB ERROR, so the bus never waits on a frame boundary that may not come. A second request while one is pending joins it.
 
-The active-set selection is kept in the core and copied to hclk. After a core reset, the hclk side sends the copy with its registers, and the core restores it before the first pair. After ``hresetn`` alone, the copy is read back from the core by the status handshake before any coefficient access is accepted.
+The active-set selection is kept in the core and copied to hclk. After a core reset, the hclk side sends the copy with its registers, and the core restores it before the first pair. When ``hresetn`` falls while the core is in reset, or after a core reset before the hclk side has sent its configuration, the copy restarts at 0 and ``u_coef_ram0`` becomes active. After ``hresetn``, the hclk side takes the copy from the core by the status handshake, not from the first transfer but from the next, and only then sends its configuration and accepts coefficient accesses. A swap that the core made as the request was dropped therefore shows in ``ACTIVE_SET`` by the time ``CORE_DOWN`` clears. The active set changes only by a swap that ``STATUS`` showed as pending, or before ``CORE_DOWN`` clears after ``hresetn``.
 
 Bank clock gates
 ^^^^^^^^^^^^^^^^
@@ -314,11 +318,11 @@ The output buffer is 256 words of 64 bits in two 128x64 two-port SRAMs (address 
 
 Before a frame's first word is written, ``sbc_packer`` checks that the buffer has room for all ⌈length / 2⌉ of its words and that the length FIFO has a free entry. If not, the whole frame is discarded, ``DROPPED`` counts it, ``STATUS.DROP`` is set, and the next frame written carries the drop flag. Frame numbers keep advancing, so the receiver sees the gap. The quantizer and packer never stall.
 
-The write pointer counts 64-bit words and crosses to link_clk in Gray code, one step per word. After a frame's last word, its length in 32-bit words enters an eight-entry length FIFO with its own Gray pointer. ``sbc_stream`` starts a frame only when its length has crossed, sends exactly that many 32-bit words, and asserts ``m_axis_tlast`` on the last one. Its read pointer crosses back in Gray code and gives the fill, in 64-bit words, to the packer and to rate control.
+The write pointer counts 64-bit words and crosses to link_clk in Gray code, one step per word. After a frame's last word, its length in 32-bit words enters an eight-entry length FIFO with its own Gray pointer. ``sbc_stream`` starts a frame only when its length has crossed, sends exactly that many 32-bit words, and asserts ``m_axis_tlast`` on the last one. A length FIFO entry is freed when the stream side starts its frame. The stream side reads the buffer up to two 64-bit words ahead of the word on the port. Its read pointer counts the words that it has read, crosses back in Gray code and gives the fill, in 64-bit words, to the packer and to rate control, so the fill and the room check do not count words that have been read but not yet sent.
 
-The buffer is flushed by a four-phase level handshake, ``flush_req`` from the packer and ``flush_ack`` from the stream side, each through ``sbc_sync``. A core reset raises ``flush_req`` directly. A link reset raises ``link_flush_req``, which the packer answers by raising ``flush_req``. While ``flush_req`` is high the packer writes nothing, drops its partial frame and holds its read-pointer synchronizers in clear. On seeing ``flush_req``, the stream side first finishes the frame already started on the port, waiting for ``m_axis_tready`` if it must (after a link reset there is none). It then clears its read pointers, holds its write-pointer synchronizers in clear, drops ``link_flush_req`` and raises ``flush_ack``. On seeing ``flush_ack`` the packer clears its write pointers and drops ``flush_req``. The stream side then drops ``flush_ack`` and releases its synchronizers, and the packer resumes at the next frame's sync word once it sees ``flush_ack`` low. The pointers are cleared only by this handshake, never by the domain resets, so neither side samples a Gray pointer while it jumps. The frame that the packer is writing when a flush starts, and every frame that arrives during a flush, count in ``DROPPED``, and the next frame written carries the drop flag. Whole frames already in the buffer that a flush discards stay counted in ``FRAMES``.
+The buffer is flushed by a four-phase level handshake, ``flush_req`` from the packer and ``flush_ack`` from the stream side, each through ``sbc_sync``. A core reset raises ``flush_req`` directly. A link reset raises ``link_flush_req``, which the packer answers by raising ``flush_req``. While ``flush_req`` is high the packer writes nothing, drops its partial frame and holds its read-pointer synchronizers in clear. On seeing ``flush_req``, the stream side first finishes the frame already started on the port, waiting for ``m_axis_tready`` if it must (after a link reset there is none). It then clears its read pointers, holds its write-pointer synchronizers in clear, drops ``link_flush_req`` and raises ``flush_ack``. On seeing ``flush_ack`` the packer clears its write pointers and drops ``flush_req``. The stream side then drops ``flush_ack`` and releases its synchronizers, and the packer resumes at the next frame's sync word once it sees ``flush_ack`` low. The pointers are cleared only by this handshake, never by the domain resets, so neither side samples a Gray pointer while it jumps. The frame that the packer is writing when a link reset's flush starts, and every frame that arrives during a flush, count in ``DROPPED``, and the next frame written carries the drop flag. Whole frames already in the buffer that a flush discards stay counted in ``FRAMES``.
 
-Frames on the port are separated by three link cycles, so a 142-word frame and its gap take 464 ns. The link of 10 Gb/s (32 bits at 312.5 MHz) sends a 142-word frame in 454 ns, within the 512 ns frame period at the bank rate, so the buffer fills only while the receiver holds ``m_axis_tready`` low. It holds 16,384 bits, eight frames of 2,048 bits.
+The link of 10 Gb/s (32 bits at 312.5 MHz) sends a 142-word frame in 454.4 ns. When the next frame is already in the buffer, frames on the port are separated by four idle link cycles, so a 142-word frame and its gap take 146 cycles, 467.2 ns, within the 512 ns frame period at the bank rate. The buffer therefore fills only while the receiver holds ``m_axis_tready`` low. It holds 16,384 bits, eight frames of 2,048 bits.
 
 Clocks
 ------
@@ -362,7 +366,7 @@ Dividers and phase
 
 ``core_clk`` passes a test clock mux and becomes the core root. The divide-by-2 and divide-by-4 registers sit at the root. div2 toggles on every core edge, and div4 toggles on the core edges where div2 rises, so div4 rises together with div2. Each divided clock passes its own test clock mux, and the SDC creates it on that mux's output with ``-divide_by`` from core_clk.
 
-The dividers are held only by a reset that asserts and releases on core_clk edges, and only after the div2 and div4 registers have clocked their own reset: the hold starts 16 core cycles after the synchronized reset asserts, by which time div4 has had at least three edges. ``core_rst_n`` must stay low for at least 100 ns, so that hclk sees every core reset. When the synchronized reset releases, the hold ends on the same edge and div2 and div4 rise together at the next core edge. Both divided clocks therefore leave every reset in the same phase to core_clk, without a runt pulse, wherever the reset port's edges fall. The divider gives core-side phase signals, so that core logic launches each hand-off on the core edge just before a divided edge and holds it for a whole divided period.
+The dividers are held only by a reset that asserts and releases on core_clk edges. The core reset asserts with the synchronized reset, and the dividers run for 16 core cycles of reset, so that the div2 and div4 registers clock it, and then stop low while the synchronized reset lasts. When it releases, they stop for one more cycle, then run for 16 core cycles with the core reset still asserted, and the core reset then releases. div2 and div4 rise together one core cycle after that release, so both divided clocks leave every reset in the same phase to core_clk, without a runt pulse, wherever the reset port's edges fall. Every divided domain takes its reset after any power-up state of the clock unit, and ``div4_reset`` is a level of at least 16 core cycles, which hclk samples. ``core_rst_n`` must stay low for at least 100 ns, so that hclk sees every core reset. The divider gives core-side phase signals, so that core logic launches each hand-off on the core edge just before a divided edge and holds it for a whole divided period.
 
 Modes
 ^^^^^
@@ -451,14 +455,14 @@ Crossings
    * - reset ports
      - their domains
      - asynchronous
-     - ``core_rst_n`` and ``link_rst_n`` through reset synchronizers; ``hresetn`` is released on an hclk edge by the system and is timed as an AHB input
+     - ``core_rst_n`` and ``link_rst_n`` through reset synchronizers, and ``link_rst_n`` also through the gate of ``m_axis_tvalid``, bounded at one link_clk period. ``hresetn`` is released on an hclk edge by the system and is timed as an AHB input.
 
 Crossings are bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``: Gray pointers at the faster clock's period, held buses at the destination period.
 
 Resets
 ------
 
-All resets are active low. Datapath registers use synchronous reset from the synchronizers, because the kit's scan flip-flop has no asynchronous reset. ``core_rst_n`` resets the core, div2 and div4 domains and the dividers; ``link_rst_n`` the stream port; ``hresetn`` the AHB slave and registers. No port accepts a transfer while the logic behind it is in reset.
+All resets are active low. Datapath registers use synchronous reset from the synchronizers, because the kit's scan flip-flop has no asynchronous reset. ``core_rst_n`` resets the core, div2 and div4 domains and the dividers, ``link_rst_n`` the stream port, and ``hresetn`` the AHB slave and registers. ``link_rst_n`` gates ``m_axis_tvalid`` at the port, and the stream logic takes it through its synchronizer. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -466,11 +470,11 @@ All resets are active low. Datapath registers use synchronous reset from the syn
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - Sample count, frame number, schedule, pools and counters restart at zero. The packer drops its partial frame. The output buffer is flushed by a four-phase request to the link side, which first finishes the frame that is on the port. Samples are not taken while the core is in reset. In hclk, a flag is set as soon as the reset asserts and cleared when div4 leaves reset; meanwhile map, coefficient and swap accesses end with an AHB ERROR. The hclk side then sends its registers and the active-set copy again.
+     - Sample count, frame number, schedule, pools and counters restart at zero. Samples are not taken while the core is in reset. The packer discards its partial frame without counting it. ``DROPPED`` restarts at zero, and the first frame written carries the drop flag only if a frame is dropped during the flush. The output buffer is flushed by a four-phase request to the link side, which first finishes the frame that is on the port. In hclk, a flag is set by the third hclk edge after ``core_rst_n`` falls and cleared when div4 leaves reset. While it is set, map, coefficient and swap accesses end with an AHB ERROR. A swap that is pending when the flag is set, including one requested after ``core_rst_n`` fell, is dropped. ``SWAP_PENDING`` clears, and ``SWAP_DONE`` is not set. The hclk side then sends its registers and the active-set copy again.
    * - ``link_rst_n``
-     - The frame on the port is cut and ``m_axis_tvalid`` falls. The output buffer is flushed: both pointers, the length FIFO and every synchronizer chain clear together, and the packer drops its partial frame and restarts at a sync word. The receiver finds the next sync word.
+     - ``m_axis_tvalid`` is low while ``link_rst_n`` is low. The frame on the port is cut, and no word of it is sent after ``link_rst_n`` rises. The output buffer is flushed: both pointers, the length FIFO and every synchronizer chain clear together, and the packer drops its partial frame and restarts at a sync word. The next frame on the port starts with its sync word.
    * - ``hresetn``
-     - Registers return to their reset values, pending handshakes are abandoned by the hclk side and completed and cleared by the other side, and the status copies are refreshed. The slave's address and response logic takes ``hresetn`` directly, so a transfer in the first cycle after reset is taken.
+     - Registers return to their reset values, and the staged low coefficient half is kept. Pending handshakes are abandoned by the hclk side and completed and cleared by the other side, and the status copies are refreshed. The slave's address and response logic takes ``hresetn`` directly, so a transfer in the first cycle after reset is taken.
 
 Floorplan
 ---------
@@ -563,7 +567,7 @@ Clocks and resets
 Handshakes to hclk
 ^^^^^^^^^^^^^^^^^^
 
-Every hclk crossing is a four-phase level handshake. The source loads its held bus and raises ``req``. The destination synchronizes ``req`` through ``sbc_sync``, acts once on its rising edge, and raises ``ack`` with any response held. The source synchronizes ``ack``, takes the response and drops ``req``; the destination then drops ``ack``, and the source starts again only when it sees ``ack`` low. A reset of either side clears its own end, and the four phases then finish by themselves. The held bus is stable from the rise of ``req`` to the fall of ``ack``, which the crossing bounds rely on.
+Every hclk crossing is a four-phase level handshake. The source loads its held bus and raises ``req``. The destination synchronizes ``req`` through ``sbc_sync``, acts once on its rising edge, and raises ``ack`` with any response held. The source synchronizes ``ack``, takes the response and drops ``req``; the destination then drops ``ack``, and the source starts again only when it sees ``ack`` low. A reset of either side clears its own end, and the four phases then finish by themselves. The core reset does not clear the request synchronizer or the acknowledge of the map and coefficient handshakes, so a write that the core side made as its reset asserted is still acknowledged. The held bus is stable from the rise of ``req`` to the fall of ``ack``, which the crossing bounds rely on.
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +597,7 @@ Every hclk crossing is a four-phase level handshake. The source loads its held b
      - ``status_req``, ``status_frames[15:0]``, ``status_dropped[15:0]``, ``status_overruns[15:0]``, ``status_fill[8:0]``, ``status_active_set``, ``status_events[2:0]`` (drop, overrun, swap done since the last transfer)
      - ``status_ack``
 
-The configuration is sent after each register write that changes it and whenever ``CORE_DOWN`` clears. ``sbc_alloc`` gives the core ``config_valid`` and ``config_active_set`` (div2 to core), and the first pair after a core reset waits for ``config_valid``. The status source starts a new transfer as soon as the previous one ends.
+The configuration is sent after each register write that changes it, whenever the hclk flag of a core reset clears, and after ``hresetn`` once the active set has been read back. ``sbc_alloc`` gives the core ``config_valid`` and ``config_active_set`` (div2 to core), and the first pair after a core reset waits for ``config_valid``. The status source starts a new transfer as soon as the previous one ends.
 
 Core to div2
 ^^^^^^^^^^^^
@@ -655,4 +659,4 @@ Div4 to div2
 RTL freeze
 ----------
 
-The RTL is frozen at commit dd3a2b4, from which every layout run from r02 on was built. A later change to ``rtl/`` must name in its commit message the run report, review finding or failing test that calls for it.
+The RTL is frozen at commit b524ddf, from which layout run r14 was built. A later change to ``rtl/`` must name in its commit message the run report, review finding or failing test that calls for it.

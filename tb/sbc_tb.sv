@@ -198,6 +198,8 @@ module sbc_tb;
   // case files
   bit [63:0] first_set [128];
   bit [63:0] second_set [128];
+  bit [63:0] third_set [128];
+  bit [63:0] outer_set [128];
   bit [11:0] workload_samples [4096];
   bit [33:0] workload_map [256];
   bit [32:0] expected_words [4096];
@@ -226,6 +228,21 @@ module sbc_tb;
           tap = (tap == -16'sd32768) ? 16'sd32767 : -tap;
         second_set[w][16 * lane +: 16] = tap;
       end
+
+    // third prototype negates every tap, so its codes differ from the first's in sign
+    for (int w = 0; w < 128; w++)
+      for (int lane = 0; lane < 4; lane++) begin
+        bit signed [15:0] tap;
+        tap = first_set[w][16 * lane +: 16];
+        third_set[w][16 * lane +: 16] = (tap == -16'sd32768) ? 16'sd32767 : -tap;
+      end
+
+    // outer prototype: the first with large taps 448 to 511, which weigh the oldest samples of a pair, so that
+    // a history word overwritten before its read changes every band of the block
+    outer_set = first_set;
+    for (int w = 112; w < 128; w++)
+      for (int lane = 0; lane < 4; lane++)
+        outer_set[w][16 * lane +: 16] = ((w + lane) % 2 == 0) ? 16'sd6000 : -16'sd6000;
   end
 
   // stream monitor
@@ -288,9 +305,8 @@ module sbc_tb;
   always @(posedge link_clk) begin
     if (!link_rst_n) begin
       link_reset_edges++;
-      // the port reset reaches the stream through a synchronizer, so allow a few edges
-      if (monitor_on && link_reset_edges > 4 && m_axis_tvalid)
-        fail("m_axis_tvalid high while link_rst_n is low");
+      if (monitor_on && m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid high at link_clk edge %0d while link_rst_n is low", link_reset_edges));
       if (open_frame != null) begin
         cut_frames++;
         open_frame = null;
@@ -391,10 +407,17 @@ module sbc_tb;
     return value;
   endfunction
 
+  // a planned pattern, one bit a core cycle, takes precedence over the rate
+  bit offer_pattern [$];
+  int pattern_next = 0;
+
   always @(posedge core_clk) begin
     bit offer;
     offer = 0;
-    if (sample_count < sample_limit) begin
+    if (pattern_next < offer_pattern.size()) begin
+      offer = offer_pattern[pattern_next];
+      pattern_next++;
+    end else if (sample_count < sample_limit) begin
       rate_accumulator += rate_numerator;
       if (rate_accumulator >= rate_denominator) begin
         rate_accumulator -= rate_denominator;
@@ -433,6 +456,8 @@ module sbc_tb;
     sample_limit = 0;
     rate_accumulator = 0;
     offer_time.delete();
+    offer_pattern.delete();
+    pattern_next = 0;
   endfunction
 
   // ahb-lite master
@@ -667,9 +692,10 @@ module sbc_tb;
     core_rst_n = 1;
   endtask
 
-  task automatic pulse_link_reset(real length);
+  task automatic pulse_link_reset(real length, real phase, output bit valid);
     @(posedge link_clk);
-    #(0.77 * NS);
+    #(phase);
+    valid = m_axis_tvalid;
     link_rst_n = 0;
     #(length);
     link_rst_n = 1;
@@ -893,24 +919,150 @@ module sbc_tb;
   endtask
 
   // overrun
+  // bench pair schedule: a pair starts PAIR_LATENCY core cycles after its newest sample is offered, or 128 cycles
+  // after the previous pair, whichever is later. Stimulus that depends on it leaves three idle cycles around the
+  // start that matters, so a latency one cycle either way changes nothing.
+  localparam int PAIR_LATENCY = 4;
+  localparam int OVERRUN_CASES = 10;
+
+  typedef struct {
+    int cycle;
+    int taken;
+    int accumulator;
+    int pairs;
+  } plan_state;
+
+  int plan_take [];
+  int plan_start [];
+  bit plan_offer [];
+
+  function automatic void plan_step(inout plan_state state, input bit offer);
+    plan_offer[state.cycle] = offer;
+    if (offer) begin
+      plan_take[state.taken] = state.cycle;
+      state.taken++;
+    end
+    while (64 * state.pairs + 63 < state.taken) begin
+      int start = plan_take[64 * state.pairs + 63] + PAIR_LATENCY;
+      if (state.pairs > 0 && start < plan_start[state.pairs - 1] + 128)
+        start = plan_start[state.pairs - 1] + 128;
+      plan_start[state.pairs] = start;
+      state.pairs++;
+    end
+    state.cycle++;
+  endfunction
+
+  // numerator in 10,000ths of a sample a cycle
+  function automatic void plan_rate(inout plan_state state, input int numerator);
+    state.accumulator += numerator;
+    if (state.accumulator >= 10000) begin
+      state.accumulator -= 10000;
+      plan_step(state, 1'b1);
+    end else
+      plan_step(state, 1'b0);
+  endfunction
+
+  // converter rate, then one sample a cycle until the last pair of the frame will start with the given backlog,
+  // idle for the three cycles around its start, one sample a cycle for 130 cycles from there, and 200 MS/s until
+  // no pair waits. The burst starts as late as still reaches the backlog before that pair starts.
+  function automatic bit plan_overrun_case(inout plan_state state, input int frame, input int backlog);
+    int last_pair = 4 * frame + 3;
+    int target = 64 * last_pair + 64 + backlog;
+    int best = -1;
+    int best_idle = 1 << 30;
+    plan_state trial;
+    for (int delay = 0; delay < 2000; delay++) begin
+      int idle;
+      trial = state;
+      repeat (delay) plan_rate(trial, 4096);
+      while (trial.taken < target)
+        plan_step(trial, 1'b1);
+      idle = plan_start[last_pair] - 2 - (trial.cycle - 1);
+      if (idle < -200)
+        break;
+      if (idle >= 0 && idle <= best_idle) begin
+        best = delay;
+        best_idle = idle;
+      end
+    end
+    if (best < 0)
+      return 0;
+
+    repeat (best) plan_rate(state, 4096);
+    while (state.taken < target)
+      plan_step(state, 1'b1);
+    while (state.cycle <= plan_start[last_pair] + 1)
+      plan_step(state, 1'b0);
+    repeat (130) plan_step(state, 1'b1);
+    do
+      plan_rate(state, 2000);
+    while (plan_start[state.pairs - 1] + 128 > state.cycle);
+    repeat (300) plan_rate(state, 4096);
+    return 1;
+  endfunction
+
+  // pairs whose oldest word is overwritten, from the samples as offered
+  localparam int OVERWRITTEN = 2;
+  localparam int BORDERLINE = 1;
+
+  function automatic void pair_overruns(int pairs, output int verdict [], output int margin [],
+                                        output int backlog []);
+    realtime start = 0;
+    verdict = new[pairs];
+    margin = new[pairs];
+    backlog = new[pairs];
+    for (int p = 0; p < pairs; p++) begin
+      int newest = 64 * p + 63;
+      realtime ready = offer_time[newest] + PAIR_LATENCY * core_period;
+      start = (p == 0 || ready > start + 128 * core_period) ? ready : start + 128 * core_period;
+      backlog[p] = 0;
+      for (int n = newest + 1; n < offer_time.size() && offer_time[n] <= start - 2 * core_period; n++)
+        backlog[p]++;
+      // sample n_B + 480 is written two cycles after it is offered; the pair reads its oldest word in cycle 127
+      if (newest + 480 >= offer_time.size())
+        margin[p] = -1000;
+      else
+        margin[p] = int'((start + 127 * core_period - offer_time[newest + 480] - 2 * core_period) / core_period);
+      verdict[p] = (margin[p] >= 3) ? OVERWRITTEN : (margin[p] > -3) ? BORDERLINE : 0;
+    end
+  endfunction
+
   task automatic run_overrun();
     bit [31:0] value;
     realtime limit;
     realtime status_seen = 0;
     realtime count_seen = 0;
     realtime earliest;
-    int expected_flags [4] = '{0, 1, 1, 0};
+    int expected_flags [4] = '{0, 1, 0, 0};
+    plan_state plan = '{0, 0, 0, 0};
+    int case_frames [OVERRUN_CASES];
+    int frames_planned;
+    int first;
+    int verdict [];
+    int margin [];
+    int backlog [];
+    int overwritten_pairs = 0;
+    int borderline_pairs = 0;
+    int flagged = 0;
     budget = 2048;
     class_bias = 0;
     ctrl_enables = IRQ_OVERRUN;
-    for (int e = 0; e < 8; e++)
+    stimulus_offset = 1357;
+    for (int e = 0; e < 64; e++)
       map_plan[e] = {2'(e), 32'hFFFF_FFFF};
 
-    bring_up(8, 0);
+    bring_up(64, 0);
+    load_coefficients(outer_set);
+    request_swap();
+    active_set = 1;
     tready_mode = 1;
+    // pair 0 starts 67 ns after the first sample, so give the request time to reach the core
+    #(100 * NS);
 
-    // with one sample a cycle, pair p starts with a backlog of 64p until the input stops at sample 1024,
-    // so pairs 7 and 8 are the only ones above 416, at 448 with 32 to spare either way
+    // one sample a cycle: pair p starts with a backlog of about 64p, and sample n_B + 480 arrives 480 - 64p cycles
+    // after its start, so it is written before the pair's last cycle (127) for pairs 6 and 7, by 33 and 97 cycles.
+    // Pair 5 misses by 31 cycles, and from pair 8 on sample n_B + 480 never comes, because the input stops at
+    // sample 1023. Frame 1 alone carries the flag, OVERRUNS ends at 2, and frames 0, 2 and 3 are exact.
     start_samples(1, 1, 1024);
     limit = $realtime + 8 * US;
     while (frame_count < 4 && $realtime < limit) begin
@@ -927,10 +1079,10 @@ module sbc_tb;
     if (status_seen == 0 || count_seen == 0)
       fail("overrun never reported while the frames were made");
     if (status_seen != 0 && status_seen < earliest)
-      fail($sformatf("STATUS.OVERRUN seen %0.1f ns before pair 7 can start", (earliest - status_seen) / NS));
+      fail($sformatf("STATUS.OVERRUN seen %0.1f ns before pair 6 can end", (earliest - status_seen) / NS));
     if (count_seen != 0 && count_seen < earliest)
-      fail($sformatf("OVERRUNS counted %0.1f ns before pair 7 can start", (earliest - count_seen) / NS));
-    note($sformatf("pair 7 starts after %0.1f ns, STATUS.OVERRUN seen at %0.1f ns, OVERRUNS at %0.1f ns",
+      fail($sformatf("OVERRUNS counted %0.1f ns before pair 6 can end", (earliest - count_seen) / NS));
+    note($sformatf("pair 6 ends after %0.1f ns, STATUS.OVERRUN seen at %0.1f ns, OVERRUNS at %0.1f ns",
                    earliest / NS, status_seen / NS, count_seen / NS));
 
     for (int f = 0; f < 4; f++)
@@ -941,6 +1093,8 @@ module sbc_tb;
           fail($sformatf("frame %0d has the drop flag", f));
         if (header_entry(frames[f]) != map_plan[f])
           fail($sformatf("frame %0d carries entry %09x", f, header_entry(frames[f])));
+        if (!header_overrun(frames[f]))
+          void'(check_frame(frames[f], epoch_model, 1, f, map_plan[f], budget, 0, 0, "overrun"));
       end
 
     #(1 * US);
@@ -953,6 +1107,99 @@ module sbc_tb;
     repeat (2) @(posedge hclk);
     if (irq !== 1'b0)
       fail("irq stays high after OVERRUN was cleared");
+
+    // 16-bit codes in every band, so that any sample read wrongly shows in the codes
+    budget = 8191;
+    class_bias = 32'h3F3F_3F3F;
+    assert_core_reset();
+    write_register(BUDGET_OFFSET, 32'(budget));
+    write_register(CLASS_BIAS_OFFSET, class_bias);
+    #(120 * NS);
+    core_rst_n = 1;
+    wait_core_up();
+
+    // the last pair of each case frame starts with a backlog of 396 to 414, below the start rule's 416 but
+    // overwritten before its last cycle
+    plan_take = new[40000];
+    plan_start = new[700];
+    plan_offer = new[80000];
+    repeat (1300) plan_rate(plan, 4096);
+    for (int k = 0; k < OVERRUN_CASES; k++) begin
+      int frame = (plan.pairs + 8) / 4;
+      while (!plan_overrun_case(plan, frame, 396 + 2 * k))
+        frame++;
+      case_frames[k] = frame;
+    end
+    frames_planned = case_frames[OVERRUN_CASES - 1] + 3;
+    while (plan.taken < 256 * frames_planned)
+      plan_rate(plan, 4096);
+    if (frames_planned > 64)
+      fail($sformatf("%0d frames planned, map written for 64", frames_planned));
+    for (int i = 0; i < plan.cycle; i++)
+      offer_pattern.push_back(plan_offer[i]);
+    note($sformatf("%0d samples in %0d core cycles, %0d frames, overrun cases in frames %0d to %0d", plan.taken,
+                   plan.cycle, frames_planned, case_frames[0], case_frames[OVERRUN_CASES - 1]));
+
+    first = frame_count;
+    wait_frames(first + frames_planned, 60 * US);
+    #(1 * US);
+    pair_overruns(4 * frames_planned, verdict, margin, backlog);
+
+    // case set-up
+    for (int k = 0; k < OVERRUN_CASES; k++) begin
+      int last_pair = 4 * case_frames[k] + 3;
+      int highest = 0;
+      for (int p = last_pair - 3; p < last_pair; p++) begin
+        if (backlog[p] > highest)
+          highest = backlog[p];
+        if (verdict[p] != 0)
+          fail($sformatf("case %0d: pair %0d before the case pair is overwritten %0d cycles before its last cycle",
+                         k, p, margin[p]));
+      end
+      if (backlog[last_pair] != 396 + 2 * k || highest > 416)
+        fail($sformatf("case %0d: pair %0d starts with a backlog of %0d, %0d planned, earlier pairs up to %0d", k,
+                       last_pair, backlog[last_pair], 396 + 2 * k, highest));
+      note($sformatf("frame %0d: pair %0d starts with a backlog of %0d after pairs of up to %0d, overwritten %0d cycles before its last cycle",
+                     case_frames[k], last_pair, backlog[last_pair], highest, margin[last_pair]));
+    end
+
+    for (int f = 0; f < frames_planned; f++) begin
+      int overwritten = 0;
+      int borderline = 0;
+      int worst = -1;
+      if (!check_numbered(first + f, f, "overrun by rate"))
+        continue;
+      for (int p = 4 * f; p < 4 * f + 4; p++) begin
+        if (verdict[p] == OVERWRITTEN) begin
+          overwritten++;
+          worst = p;
+        end
+        if (verdict[p] == BORDERLINE)
+          borderline++;
+      end
+      overwritten_pairs += overwritten;
+      borderline_pairs += borderline;
+      if (header_entry(frames[first + f]) != map_plan[f] || header_drop(frames[first + f]))
+        fail($sformatf("frame %0d carries entry %09x and drop flag %0d", f, header_entry(frames[first + f]),
+                       header_drop(frames[first + f])));
+      if (header_overrun(frames[first + f])) begin
+        flagged++;
+        if (overwritten == 0 && borderline == 0)
+          fail($sformatf("frame %0d carries the overrun flag with no pair overwritten", f));
+      end else begin
+        if (overwritten != 0)
+          fail($sformatf("frame %0d has no overrun flag, pair %0d (backlog %0d at its start) overwritten %0d cycles before its last cycle",
+                         f, worst, backlog[worst], margin[worst]));
+        void'(check_frame(frames[first + f], epoch_model, 1, f, map_plan[f], budget, 0, 0, "overrun by rate"));
+      end
+    end
+    note($sformatf("%0d pairs overwritten and %0d within 3 cycles of it, %0d frames flagged", overwritten_pairs,
+                   borderline_pairs, flagged));
+    read_register(OVERRUNS_OFFSET, value);
+    if (int'(value[15:0]) < overwritten_pairs || int'(value[15:0]) > overwritten_pairs + borderline_pairs)
+      fail($sformatf("OVERRUNS reads %0d with %0d pairs overwritten and %0d within 3 cycles of it", value[15:0],
+                     overwritten_pairs, borderline_pairs));
+    check_register(STATUS_OFFSET, 32'h200, 32'h200, "STATUS.OVERRUN after the rate cases");
   endtask
 
   // bank clock gating
@@ -1200,7 +1447,7 @@ module sbc_tb;
     #(HOLD);
     hclk_stopped = 1;
     core_rst_n = 1;
-    repeat (20) @(posedge core_clk);
+    repeat (24) @(posedge core_clk);
     start_samples(1, 1, 63);
     wait_samples(63);
     repeat (10) @(posedge core_clk);
@@ -1503,12 +1750,123 @@ module sbc_tb;
                           (f == 0) ? header_drop(frames[index]) : 1'b0, 0, "after two swaps"));
     if (frame_count != index + 2)
       fail($sformatf("%0d frames received, %0d expected", frame_count, index + 2));
+
+    // map and coefficient writes in flight as core_rst_n falls
+    write_race();
+  endtask
+
+  // a write whose address phase ends 0 to 20 ns before core_rst_n falls, in steps of 0.71 ns, with samples at
+  // 409.6 MS/s. An ERROR must leave the old value and an OKAY must have written the new one.
+  task automatic write_race();
+    localparam int STEPS = 29;
+    localparam int ENTRY = 200;
+    localparam int WORD = 100;
+    bit [33:0] old_entry;
+    bit [33:0] new_entry;
+    bit [33:0] entry;
+    bit [63:0] old_word;
+    bit [63:0] new_word;
+    bit [63:0] word;
+    bit [31:0] unused;
+    bit error;
+    bit map_kind;
+    string kind;
+    bit made;
+    real offset;
+    realtime sampled;
+    int refused = 0;
+    int taken = 0;
+    int most_waits = 0;
+    int waits;
+    bit [15:0] address;
+    bit [31:0] data;
+
+    start_samples(4096, 10000, 1 << 20);
+    read_map(ENTRY, old_entry);
+    read_coefficient(WORD, old_word);
+    for (int i = 0; i < 2 * STEPS; i++) begin
+      map_kind = (i % 2 == 0);
+      if (map_kind)
+        kind = "map";
+      else
+        kind = "coefficient";
+      offset = (i / 2) * 0.71 * NS;
+      new_entry = {2'(i % 4), 32'h5A00_0000 | 32'(i)};
+      new_word = {32'hC3C3_0000 | 32'(i), 32'h3C3C_0000 | 32'(i)};
+      if (map_kind) begin
+        write_register(MAP_CLASS_OFFSET, {30'b0, new_entry[33:32]});
+        address = MAP_BASE + 16'(4 * ENTRY);
+        data = new_entry[31:0];
+      end else begin
+        write_register(COEFFICIENT_BASE + 16'(8 * WORD), new_word[31:0]);
+        address = COEFFICIENT_BASE + 16'(8 * WORD + 4);
+        data = new_word[63:32];
+      end
+
+      // the address is sampled at the next hclk edge
+      ahb_align();
+      sampled = hclk_edge + 5 * NS;
+      fork
+        begin
+          ahb_transfer(1'b1, address, data, 3'd2, unused, error);
+          waits = last_waits;
+        end
+        begin
+          #(sampled + offset - $realtime);
+          sample_limit = sample_count;
+          core_rst_n = 0;
+          new_epoch();
+          #(120 * NS);
+          core_rst_n = 1;
+        end
+      join
+      wait_core_up();
+      start_samples(4096, 10000, 1 << 20);
+
+      if (map_kind) begin
+        read_map(ENTRY, entry);
+        made = (entry == new_entry);
+        if (!made && entry != old_entry)
+          fail($sformatf("map entry %0d reads %09x after a write of %09x cut by core_rst_n %0.2f ns after its address, %09x before",
+                         ENTRY, entry, new_entry, offset / NS, old_entry));
+        old_entry = entry;
+      end else begin
+        read_coefficient(WORD, word);
+        made = (word == new_word);
+        if (!made && word != old_word)
+          fail($sformatf("shadow word %0d reads %016x after a write of %016x cut by core_rst_n %0.2f ns after its address, %016x before",
+                         WORD, word, new_word, offset / NS, old_word));
+        old_word = word;
+      end
+      if (error && made)
+        fail($sformatf("%s write with core_rst_n %0.2f ns after its address ended with ERROR after %0d wait states, and was made",
+                       kind, offset / NS, waits));
+      if (!error && !made)
+        fail($sformatf("%s write with core_rst_n %0.2f ns after its address ended with OKAY, and was not made",
+                       kind, offset / NS));
+      if (error)
+        refused++;
+      else
+        taken++;
+      if (waits > most_waits)
+        most_waits = waits;
+    end
+    note($sformatf("%0d writes cut by core_rst_n: %0d ended with OKAY and %0d with ERROR, at most %0d wait states",
+                   2 * STEPS, taken, refused, most_waits));
   endtask
 
   // link reset alone
   task automatic run_link_reset();
-    int marks [3];
-    int cuts [3];
+    localparam int PULSES = 11;
+    localparam int SENT = 34;
+    // the first three with a frame moving, stalled and idle, then 40 ns and the 16 ns minimum at four phases of
+    // link_clk, each with a frame moving
+    real lengths [PULSES] = '{100 * NS, 100 * NS, 100 * NS, 40 * NS, 40 * NS, 40 * NS, 40 * NS,
+                              16 * NS, 16 * NS, 16 * NS, 16 * NS};
+    real phases [PULSES] = '{0.77 * NS, 0.77 * NS, 0.77 * NS, 0.23 * NS, 1.09 * NS, 1.88 * NS, 2.71 * NS,
+                             0.52 * NS, 1.37 * NS, 2.16 * NS, 3.03 * NS};
+    int marks [PULSES];
+    int cuts [PULSES];
     int cut_before;
     int previous = -1;
     int next_mark = 0;
@@ -1516,24 +1874,25 @@ module sbc_tb;
     int cut_total = 0;
     int written;
     int dropped;
+    bit valid;
     bit [31:0] value;
     budget = 2048;
     class_bias = 32'h0C080400;
     stimulus_offset = 666;
-    for (int e = 0; e < 16; e++)
+    for (int e = 0; e < SENT; e++)
       map_plan[e] = {2'(e % 4), (e % 2 == 0) ? 32'hFFFF_FFFF : 32'h3C3C_FF00};
 
-    bring_up(16, 1);
+    bring_up(SENT, 1);
     request_swap();
     active_set = 1;
     tready_mode = 1;
-    start_samples(4096, 10000, 13 * 256);
+    start_samples(4096, 10000, SENT * 256);
 
     // cut a frame that is moving
     while (!(frame_count >= 1 && open_words >= 30))
       @(posedge link_clk);
     cut_before = cut_frames;
-    pulse_link_reset(100 * NS);
+    pulse_link_reset(lengths[0], phases[0], valid);
     cuts[0] = cut_frames - cut_before;
     if (cuts[0] != 1)
       fail("link reset in mid-frame did not cut the frame");
@@ -1545,7 +1904,7 @@ module sbc_tb;
     tready_mode = 0;
     #(1.4 * US);
     cut_before = cut_frames;
-    pulse_link_reset(100 * NS);
+    pulse_link_reset(lengths[1], phases[1], valid);
     tready_mode = 1;
     cuts[1] = cut_frames - cut_before;
     if (cuts[1] != 1)
@@ -1556,16 +1915,30 @@ module sbc_tb;
     while (!(frame_count >= marks[1] + 2 && open_words == 0))
       @(posedge link_clk);
     cut_before = cut_frames;
-    pulse_link_reset(100 * NS);
+    pulse_link_reset(lengths[2], phases[2], valid);
     cuts[2] = cut_frames - cut_before;
     marks[2] = frame_count;
 
-    wait_samples(13 * 256);
+    // short resets, each with m_axis_tvalid high and a whole frame delivered since the last one
+    for (int k = 3; k < PULSES; k++) begin
+      while (!(frame_count >= marks[k - 1] + 1 && open_words >= 4 && open_words + 12 <= open_length))
+        @(posedge link_clk);
+      cut_before = cut_frames;
+      pulse_link_reset(lengths[k], phases[k], valid);
+      if (!valid)
+        fail($sformatf("m_axis_tvalid low as link reset %0d fell in mid-frame", k + 1));
+      cuts[k] = cut_frames - cut_before;
+      if (cuts[k] != 1)
+        fail($sformatf("link reset %0d of %0.0f ns in mid-frame did not cut the frame", k + 1, lengths[k] / NS));
+      marks[k] = frame_count;
+    end
+
+    wait_samples(SENT * 256);
     #(2 * US);
 
     foreach (frames[i]) begin
       int number = header_number(frames[i]);
-      bit after_reset = (next_mark < 3 && i == marks[next_mark]);
+      bit after_reset = (next_mark < PULSES && i == marks[next_mark]);
       bit drop = 0;
       if (number <= previous) begin
         fail($sformatf("frame %0d arrived after frame %0d", number, previous));
@@ -1582,8 +1955,8 @@ module sbc_tb;
           fail($sformatf("frame %0d follows %0d flushed frames without the drop flag", number, missing));
         if (missing == 0 && cuts[next_mark] == 0 && drop)
           fail($sformatf("frame %0d has the drop flag with no frame lost", number));
-        note($sformatf("link reset %0d: frame %0d follows frame %0d with %0d cut, drop flag %0d", next_mark + 1,
-                       number, previous, cuts[next_mark], drop));
+        note($sformatf("link reset %0d of %0.0f ns: frame %0d follows frame %0d with %0d cut, drop flag %0d",
+                       next_mark + 1, lengths[next_mark] / NS, number, previous, cuts[next_mark], drop));
         if (missing > 0)
           lost += missing;
         cut_total += cuts[next_mark];
@@ -1592,11 +1965,11 @@ module sbc_tb;
       void'(check_frame(frames[i], epoch_model, 1, number, map_plan[number], budget, drop, 0, "link_reset"));
       previous = number;
     end
-    for (int m = 0; m < 3; m++)
+    for (int m = 0; m < PULSES; m++)
       if (marks[m] >= frames.size())
         fail($sformatf("no frame after link reset %0d", m + 1));
-    if (previous != 12)
-      fail($sformatf("last frame delivered is %0d, 12 expected", previous));
+    if (previous != SENT - 1)
+      fail($sformatf("last frame delivered is %0d, %0d expected", previous, SENT - 1));
     // a frame already written when the buffer is flushed may or may not count as dropped, so check the accounting only
     read_register(FRAMES_OFFSET, value);
     written = int'(value[15:0]);
@@ -1604,10 +1977,10 @@ module sbc_tb;
     dropped = int'(value[15:0]);
     note($sformatf("%0d frames lost to flushes and %0d cut on the port, FRAMES reads %0d and DROPPED %0d", lost,
                    cut_total, written, dropped));
-    if (written < frames.size() + cut_total || written > 13)
+    if (written < frames.size() + cut_total || written > SENT)
       fail($sformatf("FRAMES reads %0d with %0d frames delivered and %0d cut", written, frames.size(), cut_total));
-    if (written + dropped < 13)
-      fail($sformatf("FRAMES and DROPPED account for %0d of 13 frames", written + dropped));
+    if (written + dropped < SENT)
+      fail($sformatf("FRAMES and DROPPED account for %0d of %0d frames", written + dropped, SENT));
     if (dropped > lost + cut_total)
       fail($sformatf("DROPPED reads %0d with %0d frames lost and %0d cut", dropped, lost, cut_total));
     check_register(OVERRUNS_OFFSET, 32'hFFFF, 0, "OVERRUNS");
@@ -1629,12 +2002,12 @@ module sbc_tb;
     rate_setting = 0;
     ctrl_enables = 0;
     stimulus_offset = 777;
-    for (int e = 0; e < 12; e++) begin
+    for (int e = 0; e < 40; e++)
       map_plan[e] = {2'(e % 4), 32'hFFFF_FFFF >> (e % 5)};
+    for (int e = 0; e < 12; e++)
       fresh[e] = {2'(3 - e % 4), 32'h0F0F_0F0F << (e % 4)};
-    end
 
-    bring_up(12, 1);
+    bring_up(40, 1);
     request_swap();
     active_set = 1;
     tready_mode = 1;
@@ -1738,6 +2111,111 @@ module sbc_tb;
           fail($sformatf("frame %0d carries %09x, %09x expected", f, header_entry(frames[f]), expected_entry));
         void'(check_frame(frames[f], epoch_model, 1, f, expected_entry, budget, 0, 0, "ahb_reset"));
       end
+
+    // swap abandoned by hresetn while no frame starts
+    abandoned_swap();
+  endtask
+
+  // coefficient set a frame was made with, or -1
+  function automatic int frame_set(received_frame frame, frame_model model, int number, bit [33:0] entry);
+    for (int set = 0; set < 2; set++) begin
+      bit same;
+      for (int w = 0; w < 128; w++)
+        model.load_word(w, coefficient_sets[set][w]);
+      model.build(number, entry[31:0], entry[33:32], class_bias, budget, 0, 0);
+      same = (model.words.size() == frame.words.size());
+      for (int i = 0; i < model.words.size() && same; i++)
+        same = (frame.words[i] == model.words[i]);
+      if (same)
+        return set;
+    end
+    return -1;
+  endfunction
+
+  // a swap request abandoned by hresetn is dropped by the core. With samples stopped nothing may swap later; with
+  // hresetn around a frame start the core may have made the swap just before it saw the abandonment, and then
+  // ACTIVE_SET shows it once CORE_DOWN clears. Either way ACTIVE_SET names the set of the frames that follow.
+  task automatic abandoned_swap();
+    localparam int CASES = 12;
+    // hresetn falls this many samples before the newest sample of the frame's first pair. Frames start every
+    // 625 ns, a whole number of hclk periods, so a pause of a few core cycles before each case moves the start
+    // against hclk.
+    int leads [CASES] = '{200, 60, 16, 6, 4, 3, 2, 1, 0, -1, -3, -20};
+    int pauses [CASES] = '{0, 1, 2, 3, 4, 0, 1, 2, 3, 4, 2, 0};
+    int case_frames [CASES];
+    realtime falls [CASES];
+    int shown [CASES];
+    int expected;
+    int set;
+    bit [31:0] value;
+
+    // set 1 active, samples stopped after frame 10
+    load_coefficients(second_set);
+    request_swap();
+    check_register(STATUS_OFFSET, 32'h003, 32'h003, "STATUS with the swap pending");
+    @(posedge hclk);
+    drive_hresetn(1'b0);
+    repeat (4) @(posedge hclk);
+    drive_hresetn(1'b1);
+    wait_core_up();
+    check_register(STATUS_OFFSET, 32'h707, 32'h002, "STATUS after hresetn abandoned the swap");
+    load_coefficients(third_set);
+    start_samples(4096, 10000, 40 * 256);
+    wait_samples(14 * 256);
+    check_register(STATUS_OFFSET, 32'h707, 32'h002, "STATUS after frames 11 to 13 started");
+
+    // hresetn around the first pair of frames 15, 17 and so on
+    for (int k = 0; k < CASES; k++) begin
+      case_frames[k] = 15 + 2 * k;
+      wait_samples(256 * case_frames[k] + 63 - 240);
+      sample_limit = sample_count;
+      repeat (pauses[k]) @(posedge core_clk);
+      start_samples(4096, 10000, 40 * 256);
+      wait_samples(256 * case_frames[k] + 63 - 230);
+      request_swap();
+      check_register(STATUS_OFFSET, 32'h001, 32'h001, "STATUS.SWAP_PENDING before hresetn");
+      wait_samples(256 * case_frames[k] + 63 - leads[k]);
+      @(posedge hclk);
+      drive_hresetn(1'b0);
+      falls[k] = $realtime;
+      repeat (4) @(posedge hclk);
+      drive_hresetn(1'b1);
+      wait_core_up();
+      read_status(value);
+      if (value[SWAP_PENDING])
+        fail($sformatf("SWAP_PENDING set after hresetn abandoned the swap at frame %0d", case_frames[k]));
+      shown[k] = value[ACTIVE_SET];
+    end
+    wait_frames(40, 6 * US);
+
+    // frames 11 to 39 against the sets shown
+    expected = 1;
+    for (int f = 11; f < 40; f++) begin
+      int k = -1;
+      if (!check_numbered(f, f, "abandoned swap"))
+        continue;
+      for (int c = 0; c < CASES; c++)
+        if (f == case_frames[c])
+          k = c;
+      set = frame_set(frames[f], epoch_model, f, map_plan[f]);
+      if (k >= 0) begin
+        realtime lead = offer_time[256 * f + 63] - falls[k];
+        note($sformatf("frame %0d starts %0.1f ns after hresetn falls, made with set %0d, ACTIVE_SET then %0d", f,
+                       lead / NS, set, shown[k]));
+        if (set < 0)
+          fail($sformatf("frame %0d matches neither coefficient set", f));
+        else if (set != shown[k])
+          fail($sformatf("frame %0d made with set %0d, ACTIVE_SET showed %0d after hresetn", f, set, shown[k]));
+        // the core sees the abandoned request within a few core cycles of the next hclk edge
+        else if (lead >= 20 * NS && set != expected)
+          fail($sformatf("frame %0d made with set %0d after the swap request was abandoned %0.1f ns before it",
+                         f, set, lead / NS));
+        expected = shown[k];
+      end else if (set < 0)
+        fail($sformatf("frame %0d matches neither coefficient set", f));
+      else if (set != expected)
+        fail($sformatf("frame %0d made with set %0d, set %0d expected", f, set, expected));
+    end
   endtask
 
   // first cycle after each reset
@@ -1966,8 +2444,8 @@ module sbc_tb;
       #(release_phase[k] * core_period);
       core_rst_n = 1;
 
-      // samples from the 20th cycle after release are numbered from 0
-      repeat (20) @(posedge core_clk);
+      // samples from the 24th cycle after release are numbered from 0
+      repeat (24) @(posedge core_clk);
       start_samples(1, 2, 2 * 256);
       wait_frames(first + 2, 4 * US);
       check_run(first, 2, epoch_model, 1, $sformatf("epoch %0d", k + 2));

@@ -120,7 +120,7 @@ Tools the project needs, all used where they are installed: the machine's `signo
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking testbench, its reference model and the SRAM simulation models |
-| `model/` | the bit-exact reference model, the prototype generator and the case generator |
+| `model/` | the bit-exact reference model, the prototype generator, the case generator and the band-centre tone's leakage and peaks over every phase (`tone_phases.py`) |
 | `tests/` | case files (`tests/cases/`), the scan shift, divider phase and four-state reset simulations, the damaged-views test, and the workload clock-activity probe (`tests/power_activity/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the Tcl flow, one file per stage |
