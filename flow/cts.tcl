@@ -572,8 +572,9 @@ proc crossing_needs {latency partners limit} {
             set earliest [expr {min($earliest, $value)}]
         }
         set room [expr {$limit - ($core - $earliest)}]
+        set worst [tcl::mathfunc::max {*}[lmap other [dict keys $others] {expr {abs([lindex [dict get $latency $other] 1] - $core)}}]]
         dict set needs $name [list [tcl::mathfunc::max {*}$excesses] [tcl::mathfunc::min {*}$excesses] $room \
-            [sta::sta_to_db_pin [lindex [dict get $latency $name] 2]]]
+            [sta::sta_to_db_pin [lindex [dict get $latency $name] 2]] $worst $core]
     }
     return $needs
 }
@@ -581,17 +582,22 @@ proc crossing_needs {latency partners limit} {
 set latency [register_latencies]
 set partners [crossing_partners $latency]
 puts "crossing pairs: [tcl::mathop::+ {*}[lmap others [dict values $partners] {dict size $others}]] over [dict size $partners] core registers"
-# a core register goes behind a buffer only if it can take the buffer's delay against its earliest partner; these
-# BUFx2 slvt buffers took 20 to 40 ps at SS on run r13's tree, the larger is taken
+# a core register goes behind a buffer only if a pair of it stands more than 72 ps apart, 8 ps inside the limit for
+# the routing and the ECO, and only if it can take the buffer's delay against its earliest partner and stay under
+# 335 ps, 15 ps inside the core insertion ceiling: on run r14's first tree, buffering every register 5 ps beyond the
+# means put 93 behind buffers and the latest core register at 348.1 ps. these BUFx2 slvt buffers took 20 to 40 ps
+# at SS on run r13's tree, the larger is taken
 set crossing_buffer_delay 40.0
+set crossing_target 72.0
+set crossing_ceiling 335.0
 set crossing_buffers 0
 for {set round 0} {$round < 2} {incr round} {
     set needs [crossing_needs $latency $partners 80.0]
     set leaves {}
     set conflicts 0
     foreach name [lsort [dict keys $needs]] {
-        lassign [dict get $needs $name] excess least room clock_pin
-        if {$excess <= 5.0} continue
+        lassign [dict get $needs $name] excess least room clock_pin worst core
+        if {$excess <= 5.0 || $worst <= $crossing_target} continue
         if {$least < -5.0} {
             puts [format "crossing register %s: partners on early and late leaves, %.1f to %.1f ps off the means" $name $least $excess]
         }
@@ -601,12 +607,18 @@ for {set round 0} {$round < 2} {incr round} {
             incr conflicts
             continue
         }
+        if {$core + $crossing_buffer_delay > $crossing_ceiling} {
+            puts [format "crossing register %s: pair %.1f ps apart but not buffered, at %.1f ps it would pass %.0f ps" \
+                $name $worst $core $crossing_ceiling]
+            incr conflicts
+            continue
+        }
         if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
             error "crossing register $name has no clock pin CLK on a net"
         }
         dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
     }
-    puts "crossing registers round $round: [dict size $needs] core registers, [llength [concat {*}[dict values $leaves]]] more than 5 ps early on [dict size $leaves] leaves, $conflicts held back"
+    puts "crossing registers round $round: [dict size $needs] core registers, [llength [concat {*}[dict values $leaves]]] more than 72 ps from a partner on [dict size $leaves] leaves, $conflicts held back"
     if {![dict size $leaves]} break
     dict for {net pins} $leaves {
         set sx 0
