@@ -203,6 +203,53 @@ foreach net [$block getNets] {
 }
 puts "wide leaves split: $split_leaves"
 
+# wide branches
+# on run r14's first tree one branch of the core tree spread over 62 by 88 um, and its far leaf buffers took 80 to
+# 165 ps of input slew at SS, which put their 30 registers 50 ps behind the core mean and the core skew at 75 ps: a
+# branch that spreads over more than 100 um (width and height) is split in two like a wide leaf
+set split_branches 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^clkbuf_[0-9]} [[$driver getInst] getName]]} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= 100000} continue
+    set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {[llength $sinks] < 2} continue
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set branch [$driver getInst]
+    set name [$branch getName]_split
+    set copy [odb::dbInst_create $block [$branch getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$branch findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] inst [list $branch $copy] {
+        set sx 0
+        set sy 0
+        foreach sink $group {
+            lassign $sink iterm x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            if {$inst eq $copy} {
+                $iterm connect $copy_net
+            }
+        }
+        $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "wide branch %s: %.1f by %.1f um, %d sinks" [$branch getName] [expr {[$box dx] / 1e3}] [expr {[$box dy] / 1e3}] [llength $sinks]]
+    incr split_branches
+}
+puts "wide branches split: $split_branches"
+
 # nets of a tree, down through the tree's own buffers
 proc tree_nets {root} {
     set found {}
