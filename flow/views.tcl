@@ -314,6 +314,8 @@ proc port_checks {ports} {
             foreach {delay side} {max setup min hold} {
                 foreach end [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
                     if {[$end is_unconstrained] || [$end is_output_delay]} continue
+                    # link_rst_n reaches m_axis_tvalid through a gate under a max delay, which is no check of the port
+                    if {[[[$end path] pin] is_top_level_port]} continue
                     set clock [get_property $end endpoint_clock]
                     if {[get_property $clock is_generated]} continue
                     set sources [get_property $clock sources]
