@@ -276,7 +276,7 @@ Requests that meet
    * - any map, coefficient or swap access that starts while the core is in reset
      - ERROR, nothing is written
    * - map or coefficient access whose request is already raised when ``CORE_DOWN`` rises
-     - the bus side waits up to 8 more hclk cycles for the acknowledge. An acknowledged access ends OKAY, and if it is a write, the write was made. Otherwise the access ends with ERROR and writes nothing. The access takes at most 15 wait states.
+     - the bus side waits up to 8 more hclk cycles for the acknowledge. An acknowledged access ends OKAY, and if it is a write, the write was made. Otherwise the access ends with ERROR and writes nothing. The access takes at most 15 wait states. This holds while ``core_clk`` has a period of 5.7 ns or less as ``core_rst_n`` falls.
    * - register writes during a core reset
      - taken; sent to the core when it leaves reset
    * - output buffer full at a frame's first word

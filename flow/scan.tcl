@@ -99,10 +99,11 @@ foreach family {link hclk core} {
     lappend ordered {*}[lsearch -all -inline -not -glob $members *u_core_mux*] {*}[lsearch -all -inline -glob $members *u_core_mux*]
 }
 lappend ordered {*}$divider_links
-set length [expr {int(ceil(double([llength $ordered]) / $chains))}]
+set total [llength $ordered]
 
+# chain lengths differ by one at most
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set links [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set links [lrange $ordered [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
 
     # a chain must not end on a synchronizer's first stage
     set last [expr {[llength $links] - 1}]

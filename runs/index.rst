@@ -257,6 +257,26 @@ Layout runs in order. Times are at SS after the stage named, with 5% OCV, 10% on
      - 0
      - 22,779 at 55%
      - ``r12-clean-checkout.rst``
+   * - r13
+     - release 1.1 (commit 3710791), rebuilt on this machine
+     - stopped in the ECO's routing; tree, hold and routed databases measured over every crossing pair
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - ``r14-port-repairs.rst``
+   * - r14
+     - port repairs (commit b524ddf), flow of ed86bee
+     - final layout, views, sign-off
+     - +13.5 (sign-off)
+     - 0
+     - shift +4.3, func +9.6
+     - —
+     - 0
+     - 22,847 at 55%
+     - ``r14-port-repairs.rst``
 
 Function runs of the sign-off command:
 
@@ -339,6 +359,10 @@ Function runs of the sign-off command:
      - ``--release`` on r11's final layout at commit 7cfe141, ``-j 6``
      - SIGNOFF PASS: 30 pass, four not applicable, nothing open, ``record`` 16 of 16
      - ``r12-clean-checkout.rst``, ``r11-release.txt``
+   * - sbc (r14)
+     - every check, ``--record``, on run r14's final layout, ``-j 12``, beside ``make own-checks`` and ``make check-views``
+     - SIGNOFF PASS: 29 pass, five not applicable, ``power_mw`` 63.987, setup +13.5 ps, hold +4.3 ps; own checks miss the chain spread (4 against 1) and the read-back misses ``m_axis_tvalid`` in ``shift``
+     - ``r14-port-repairs.rst``, ``r14-signoff.txt``
 
 Probes:
 

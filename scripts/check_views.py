@@ -335,8 +335,9 @@ foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 2
     puts [format "input %s %s %.4f %.4f %s" $clock [get_full_name [$start pin]] [expr {{[$end slack] * 1e12}}] \
         [expr {{[$start arrival] * 1e12}}] [get_full_name [$end pin]]]
 }}
-foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {{
+foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 40 -endpoint_path_count 2 -sort_by_slack] {{
     if {{[$end is_unconstrained] || ![$end is_output_delay]}} continue
+    if {{[[[[$end path] start_path] pin] is_top_level_port]}} continue
     set clock [port_clock [get_property $end startpoint_clock]]
     if {{$clock eq "" || [info exists seen(out,$clock)]}} continue
     set seen(out,$clock) 1
@@ -370,8 +371,11 @@ foreach port $inputs {{
 foreach {{kind delay}} {{hold_output min setup_output max}} {{
     foreach port $outputs {{
         set worst {{}}
-        foreach end [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {{
+        # clock-to-output paths only: link_rst_n reaches m_axis_tvalid through a gate, which the model gives as an arc
+        # of its own with no clock
+        foreach end [find_timing_paths -to $port -path_delay $delay -group_path_count 10 -endpoint_path_count 10] {{
             if {{[$end is_unconstrained] || ![$end is_output_delay]}} continue
+            if {{[[[[$end path] start_path] pin] is_top_level_port]}} continue
             set clock [port_clock [get_property $end startpoint_clock]]
             if {{$clock eq ""}} continue
             if {{![dict exists $worst $clock] || [$end slack] < [[dict get $worst $clock] slack]}} {{
@@ -431,8 +435,9 @@ def wrapper_script(library, early, netlist, constraints, inputs, outputs):
              "set_propagated_clock [all_clocks]",
              "proc worst {option port delay clock} {",
              "    set worst {}",
-             "    foreach end [find_timing_paths $option [get_ports $port] -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {",
+             "    foreach end [find_timing_paths $option [get_ports $port] -path_delay $delay -group_path_count 10 -endpoint_path_count 10] {",
              "        if {[$end is_unconstrained]} continue",
+             "        if {$option eq \"-to\" && [[[[$end path] start_path] pin] is_top_level_port]} continue",
              "        set at [get_property $end [expr {$option eq \"-from\" ? \"endpoint_clock\" : \"startpoint_clock\"}]]",
              "        if {$at eq {} || [get_name $at] ne $clock} continue",
              "        if {$worst eq {} || [$end slack] < [$worst slack]} {",

@@ -1656,6 +1656,7 @@ module sbc_tb;
     bit [33:0] entry;
     int index;
     int number;
+    real run_period;
     budget = 2048;
     class_bias = 32'h0C080400;
     stimulus_offset = 555;
@@ -1752,13 +1753,23 @@ module sbc_tb;
       fail($sformatf("%0d frames received, %0d expected", frame_count, index + 2));
 
     // map and coefficient writes in flight as core_rst_n falls
-    write_race();
+    write_race(1, 1, 29, 0.0, 0.71 * NS);
+
+    // With core_clk slowed, a write made just before the far side takes its reset is acknowledged more than
+    // 4 hclk cycles after CORE_DOWN rises, so the bus side has to wait for it. Each kind runs at about two
+    // thirds of the slowest period that the wait still covers, 5.7 ns for map and 11.9 ns for coefficient writes.
+    run_period = core_period;
+    core_period = 4 * NS;
+    write_race(1, 0, 13, -3 * NS, 1 * NS);
+    core_period = 8 * NS;
+    write_race(0, 1, 13, 10 * NS, 1 * NS);
+    core_period = run_period;
   endtask
 
-  // a write whose address phase ends 0 to 20 ns before core_rst_n falls, in steps of 0.71 ns, with samples at
-  // 409.6 MS/s. An ERROR must leave the old value and an OKAY must have written the new one.
-  task automatic write_race();
-    localparam int STEPS = 29;
+  // core_rst_n falls first_offset, first_offset + step and so on after the address phase of a write, map and
+  // coefficient writes in turn, with samples on 4,096 of every 10,000 core cycles. An ERROR must leave the old
+  // value and an OKAY must have written the new one.
+  task automatic write_race(bit map_writes, bit coefficient_writes, int steps, real first_offset, real step);
     localparam int ENTRY = 200;
     localparam int WORD = 100;
     bit [33:0] old_entry;
@@ -1784,13 +1795,15 @@ module sbc_tb;
     start_samples(4096, 10000, 1 << 20);
     read_map(ENTRY, old_entry);
     read_coefficient(WORD, old_word);
-    for (int i = 0; i < 2 * STEPS; i++) begin
+    for (int i = 0; i < 2 * steps; i++) begin
       map_kind = (i % 2 == 0);
+      if (map_kind ? !map_writes : !coefficient_writes)
+        continue;
       if (map_kind)
         kind = "map";
       else
         kind = "coefficient";
-      offset = (i / 2) * 0.71 * NS;
+      offset = first_offset + (i / 2) * step;
       new_entry = {2'(i % 4), 32'h5A00_0000 | 32'(i)};
       new_word = {32'hC3C3_0000 | 32'(i), 32'h3C3C_0000 | 32'(i)};
       if (map_kind) begin
@@ -1851,8 +1864,8 @@ module sbc_tb;
       if (waits > most_waits)
         most_waits = waits;
     end
-    note($sformatf("%0d writes cut by core_rst_n: %0d ended with OKAY and %0d with ERROR, at most %0d wait states",
-                   2 * STEPS, taken, refused, most_waits));
+    note($sformatf("%0d writes cut by core_rst_n at a core_clk period of %0.1f ns: %0d ended with OKAY and %0d with ERROR, at most %0d wait states",
+                   taken + refused, core_period / NS, taken, refused, most_waits));
   endtask
 
   // link reset alone

@@ -2,26 +2,23 @@
 
 Hailsham-SBC is the return-band sub-band compressor of a cable digital-return node. It takes 12-bit converter samples of one 5 to 204 MHz return leg at 409.6 MS/s, splits them into 32 bands of 6.4 MHz with a 512-tap polyphase filter bank, codes a 2.2 dB-step scale factor per band, drops the bands that the carrier map marks empty, quantizes the rest from a pooled bit budget steered by the output buffer's fill, and packs sync-word frames onto a 32-bit AXI4-Stream port. An AHB-Lite slave gives the registers, the carrier map and the prototype filter. The block is one flat level, `sbc`, in ASAP7: a 1.0 GHz core clock with on-block 2:1 and 4:1 clocks, an asynchronous 312.5 MHz stream clock and a 200 MHz AHB clock, and nine SRAMs.
 
-![Final layout of run r11](runs/r11-final.png)
+![Final layout of run r14](runs/r14-final.png)
 
-*Cells of the final layout of run r11 (`runs/r11-sram-gating.rst`) by unit, drawn by `make picture` without filler, tap and decap cells: SRAMs near black, capture and history grey, window red, transform salmon, scale light blue, allocation blue, quantizer dark blue, packer green, stream dark green, AHB registers purple, clock unit black. A cell whose name gives no unit (synthesis numbers most gates, and the tree and repair name their buffers by kind) takes the unit of most of its neighbours on signal nets; the few left are light grey. The M7 reservation shows as pale blue stripes where no cell covers it.*
+*Cells of the final layout of run r14 (`runs/r14-port-repairs.rst`) by unit, drawn by `make picture` without filler, tap and decap cells: SRAMs near black, capture and history grey, window red, transform salmon, scale light blue, allocation blue, quantizer dark blue, packer green, stream dark green, AHB registers purple, clock unit black. A cell whose name gives no unit (synthesis numbers most gates, and the tree and repair name their buffers by kind) takes the unit of most of its neighbours on signal nets; the few left are light grey. The M7 reservation shows as pale blue stripes where no cell covers it.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), integration is described in [doc/integration.rst](doc/integration.rst), and the plan's review is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Release 1.1, the power recovery, is signed off (below).** It is the design of commit 7cfe141 with run r11's layout, built again as run r12 from a clean checkout. Every SRAM port's clock is gated by that port's own access enable. The sign-off command's `power` check reads 63.37 mW at SS on the `workload` run, against the target of 68.0 mW and release 1.0's 82.24 mW. `make signoff` on the clean checkout gave **SIGNOFF PASS** (29 pass; frozen, antenna, levels, faults and record not applicable; nothing pending; console in `runs/r12-signoff.txt`). The project's own checks and the views' read-back passed in the same `make signoff`. The release run (`signoff run signoff/sbc.toml --release`) on the same layout gave SIGNOFF PASS with 30 checks passing and nothing open (`runs/r11-release.txt`). The register clock gates and the threshold-voltage recovery of the power plan are not built. Figures of release 1.1 below are from runs r11 and r12 at commit 7cfe141 (`runs/r11-sram-gating.rst`, `runs/r12-clean-checkout.rst`), and those of release 1.0 from runs r08 and r09.
+**The design of commit b524ddf, with five repairs at its ports, has run r14's layout, and the sign-off command gives SIGNOFF PASS on it. Two of the project's own checks miss, so it is not signed off, and no new release is declared.** The repairs are the dropped swap request after `hresetn`, the core reset's run-out that gives every divided domain its reset after any power-up state, the overrun judged through each pair, `m_axis_tvalid` gated by `link_rst_n`, and map and coefficient writes that end OKAY when the far side made them as the core went down. Each has a bench or simulation check that fails on release 1.1's RTL. The skew between core_clk and the divided clocks is now measured over every pair of crossing registers, in the clock script and in the tree stage. Figures below are from run r14 (`runs/r14-port-repairs.rst`, console `runs/r14-signoff.txt`) at commits b524ddf (RTL) and ed86bee (flow), with the views and read-back of the commit that records them. Release 1.1 (below) stays the signed-off release.
 
 | Closed | Open |
 |---|---|
-| release 1.1 signed off: `make signoff` from a clean checkout (r12) and the release run, both SIGNOFF PASS, with the own checks and the views' read-back passing | register clock gating (power plan levers 1 to 3 for registers) not built; the tree walks, stitching and scan shift through leaf gates are not needed yet and not built |
-| release 1.0 signed off (r08, r09), and built again from its commit with the same LEF, Liberty and power (r10, `runs/p03-power-breakdown.rst`) | threshold-voltage and drive recovery not built |
-| power breakdown of release 1.0 by group, unit and tree, and the arithmetic of the levers (`runs/p03-power-breakdown.rst`) | core to div2 crossing skew has 4.2 ps of room at SS, against 22.6 ps in release 1.0 |
-| SRAM clock gating: 13 leaf gates with `scan_en` as test enable, in the place of the SRAMs' leaf buffers; 63.37 mW at the workload (target 68.0) | CI time: 2,248 s (37 minutes) at commit bba9f59 against the aim of 20 minutes, bounded by timing-driven global placement and the mutants |
-| sign-off on r11 and r12: setup +5.6 ps at SS, hold +7.4 ps at FF, clock slew 50.6 ps at TT, electrical 19 of 19, IR 1.13% and 1.37%, mutants 30 of 30 and 20 of 20 and coverage 95.8% and 93.6% by the locked bench | the Liberty views are exact at the SDC's 4 fF output load only; their error at other loads has not been measured (`runs/p04-views-anchored.rst`) |
-| own checks on r12: core_clk latest register 331.6 ps at SS (350), div2 374.0 and div4 317.0 (420), skew within 80 ps in every domain, core to div2 crossing skew 75.8 ps at SS and 48.4 at FF (80), scan shift through all eight chains, four-state reset, divider phase | tree stage's gate matching makes 78 full parasitic estimates, about 15 minutes |
-| delivered SDC per mode and corner, self-contained, read back in plain sta at 0.00 ps from the flat layout; damaged SDCs fail the read-back | |
-| Liberty clock-to-output tables moved to the layout's arrivals; setup and hold compared at every output arc and hold at every input check, all within 0.00 ps on r11 and r12; seven damaged views fail (`runs/p04-views-anchored.rst`) | |
+| sign-off command on r14: SIGNOFF PASS, 29 pass; `power_mw` 63.987 (68.0), setup +13.5 ps, hold +4.3 ps, coverage 96.3% and 93.9%, mutants 100% and 95.0% | scan chains on r14 are 2035 x 7 and 2031, a spread of 4 against 1; `flow/scan.tcl` now balances them (2,034 and 2,035 on r14's placement) but r14 was not rebuilt (`signoff/pending`) |
+| crossing skew over every pair on r14: core to div2 72.4 ps at SS and 47.9 at FF (114 and 194 pairs), core to div4 12.7 and 2.3 (80); release 1.1's rebuild (r13) read 76.3 ps routed where the worst-slack path alone read 70.9 | views' read-back on r14 fails on `m_axis_tvalid` in `shift`: its clock-to-output table took the arrival of the `link_rst_n` port path, 4.25 ns pessimistic; every other port within 0.00 ps (`signoff/pending`) |
+| clock script on r14: core_clk latest 320.3 ps at SS (350), div2 366.8 and div4 308.7 (420), core skew 56.1 ps at SS | the bench check that slows core_clk during the core reset joined after r14's sign-off run, which was not repeated; in that run one mutant of the bus side's wait survived, and the new check kills it |
+| repairs with their checks: bench `ahb_reset`, `overrun`, `link_reset`, `core_reset` (18 of 18), `tests/reset_x` with eleven power-up states, `tests/divider_phase` (570 resets) | `make signoff` was run as its steps by hand in the project's checkout, not from a clean clone; the release run was not made on r14 |
+| specification, interface and integration notes state the repaired behaviour, the `link_rst_n` minimum of 16 ns, and the tone figures over every phase (`model/tone_phases.py`) | register clock gating and threshold-voltage recovery are not built; CI time 2,248 s at bba9f59 against the aim of 20 minutes, not timed since |
 
 ## Release 1.1
 
@@ -62,7 +59,7 @@ The SRAM models charge 1.345 pJ on every edge of every SRAM clock pin, whatever 
 
 Power figures rest on the SRAMs' typical-only Liberty and on the power settings' fixed 3 mW per SRAM, so they are estimates, as the sign-off command notes. The groups are `scripts/power_breakdown.tcl` and `scripts/power_breakdown.py` on the `power` check's own folder, as `runs/p03-power-breakdown.rst` describes.
 
-Release 1.0 still builds from its commit: run r10, `make finish` at commit 68ceec6 from an empty build folder, gave a LEF and Liberty equal byte for byte to release 1.0's committed ones and `power_mw` 82.245 again (`runs/p03-power-breakdown.rst`). The views under `views/` are now release 1.1's (r11); release 1.0's are those of commit 68ceec6, and doc/integration.rst says what changed in the LEF.
+Release 1.0 still builds from its commit: run r10, `make finish` at commit 68ceec6 from an empty build folder, gave a LEF and Liberty equal byte for byte to release 1.0's committed ones and `power_mw` 82.245 again (`runs/p03-power-breakdown.rst`). The views under `views/` are now run r14's (the LEF equal to release 1.1's); release 1.1's Liberty views are those of commit 3710791, and release 1.0's those of commit 68ceec6, and doc/integration.rst says what changed in the LEF.
 
 ## Release 1.0
 
