@@ -48,6 +48,8 @@ A Liberty arc has one delay table, and the model's clock-to-output tables come f
 
 Each corner's model and early view are written in a session with that corner alone, so that no view takes another corner's delays; the read-back below fails on an FF early view that carries the SS delays. The early views keep the late transition tables and the same setup and hold checks at the inputs.
 
+Each model also has one arc with no clock, a combinational arc from ``link_rst_n`` to ``m_axis_tvalid`` through the gate that holds ``m_axis_tvalid`` low while ``link_rst_n`` is low (positive unate). Its delay tables are moved the same way, in the model to the layout's late delay from the input to the output and in the early view to the early delay, which at SS lies about 15 ps below the late one (285.5 and 270.4 ps at the output's rise on r14's layout, at no derate). The clock-to-output tables of ``m_axis_tvalid`` come from its register's paths alone, not from this one. In ``shift`` the tester's 4 ns input budget on ``link_rst_n`` makes this path the latest one at the output, and views that took it for the register's arc gave a top 4.25 ns less setup slack at ``m_axis_tvalid`` than the layout has (run r14's first views).
+
 The delivered SDC is the project's own SDC of the mode as the block's timing reads it, written out by OpenSTA's ``write_sdc`` from the extracted final layout with one corner loaded, and it reads no other file. The project's SDC in ``constraints/`` counts each port budget from the mean clock arrival at the block's registers, through a procedure of the sign-off installation that gives the clock pin of the register nearest that mean as the delay's ``-reference_pin``. The delivered file names that pin, so each port delay is the budget as a plain number against a pin of ``sbc.v``, and the node's flat timing counts it from the same clock arrival as the block's own timing. The register nearest the mean at SS is not the one nearest it at FF, so each corner has its own file, to be read with the SPEF of that corner::
 
    read_verilog views/sbc.v
@@ -57,7 +59,7 @@ The delivered SDC is the project's own SDC of the mode as the block's timing rea
 
 Everything else is as in the project's SDC, with every object named in full and the units given as ps and fF; in ``shift`` every clock gate's test enable is held at 0, as the block's own timing holds it, since with the enable at 1 the gates' timing model passes no clock edge. The SDC names pins inside the block and serves flat timing only; a node that reads the Liberty models sets its own budgets at the block's ports.
 
-The views are read back by ``make check-views``. The LEF's and the GDS's pin names equal the final netlist's ports, every pin lies on the block's edge, and the LEF leaves the reserved M7 stripes open. Each Liberty model with its early view, instanced alone in OpenSTA with the mode's clocks and budgets, gives each port clock's worst port-to-register and register-to-port setup path, the setup and the hold slack at every output arc and the hold slack at every input hold check of the model, within 2 ps of the block's own extracted timing of the same port. A port with an arc in the model that is not compared fails the check.
+The views are read back by ``make check-views``. The LEF's and the GDS's pin names equal the final netlist's ports, every pin lies on the block's edge, and the LEF leaves the reserved M7 stripes open. Each Liberty model with its early view, instanced alone in OpenSTA with the mode's clocks and budgets, gives each port clock's worst port-to-register and register-to-port setup path, the setup and the hold slack at every output arc and the hold slack at every input hold check of the model, within 2 ps of the block's own extracted timing of the same port. A port with an arc in the model that is not compared fails the check. Each combinational arc is read from an input arrival of 0, late from the model and early from the early view, at the output's rise and fall, and must lie within 2 ps of the layout's delay between the same ports, measured with that pair's own exceptions unset (``func`` declares its hold false); the pairs of ports that a path joins without a register in the layout must be the combinational arcs of the model and of the early view, no more and no fewer.
 
 The read-back reads each delivered SDC in plain OpenSTA with ``sbc.v``, the kit's and the SRAMs' Liberty of its corner and the SPEF of that corner. It fails on any warning while the SDC and the SPEF are read, on a command that differs from what the layout's own timing session writes from the project's SDC, and on any port or clock whose worst setup or hold slack is more than 2 ps from the flat layout's, extracted and timed with the project's SDC in OpenROAD.
 

@@ -246,8 +246,19 @@ if {$step eq "arrivals"} {
                 set found {}
                 foreach edge {rise fall} {
                     foreach delay {min max} {
-                        set end [lindex [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay] 0]
-                        if {$end eq "" || [$end is_unconstrained]} break
+                        # the worst path that a register starts: an input of the same clock that reaches the output
+                        # through gates is the model's combinational arc, not its clock-to-output table (in shift,
+                        # link_rst_n's path to m_axis_tvalid starts at the tester's 4 ns budget and moved the register
+                        # arc's table 4.25 ns late in run r14)
+                        set end ""
+                        foreach candidate [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay \
+                                -group_path_count 10 -endpoint_path_count 10] {
+                            if {[$candidate is_unconstrained]} continue
+                            if {[[[[$candidate path] start_path] pin] is_top_level_port]} continue
+                            set end $candidate
+                            break
+                        }
+                        if {$end eq ""} break
                         lappend found [format %.5f [expr {[$end data_arrival_time] * 1e12}]]
                     }
                 }
@@ -257,12 +268,55 @@ if {$step eq "arrivals"} {
             }
         }
     }
+    # port-to-port delays, for the model's combinational arcs: each pair of ports that a path joins without a
+    # register, from the input's arrival to the output's, with the pair's own exceptions unset, since func declares
+    # the hold of link_rst_n to m_axis_tvalid false and so leaves no early path to measure; this comes after the
+    # clock-to-output arrivals, which the exceptions bound
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set clock_ports [get_full_name $source] 1
+        }
+    }
+    set outputs [get_ports -filter "direction == output"]
+    set output_ports {}
+    foreach port $outputs {
+        dict set output_ports [get_full_name $port] $port
+    }
+    set pairs 0
+    foreach port [get_ports -filter "direction == input"] {
+        if {[dict exists $clock_ports [get_full_name $port]]} continue
+        set reached {}
+        foreach end [find_timing_paths -from $port -to $outputs -unconstrained -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1] {
+            if {[[$end pin] is_top_level_port]} {
+                dict set reached [get_full_name [$end pin]] 1
+            }
+        }
+        foreach output [dict keys $reached] {
+            unset_path_exceptions -from $port -to [dict get $output_ports $output]
+            set found {}
+            foreach edge {rise fall} {
+                foreach delay {min max} {
+                    set end [lindex [find_timing_paths -from $port -${edge}_to [dict get $output_ports $output] \
+                        -path_delay $delay -unconstrained -group_path_count 1 -endpoint_path_count 1] 0]
+                    if {$end eq ""} {
+                        error "no $delay path from [get_full_name $port] to $output at the output's $edge"
+                    }
+                    lappend found [format %.5f [expr {([$end data_arrival_time] - [[[$end path] start_path] arrival]) * 1e12}]]
+                }
+            }
+            lappend lines "$output [get_full_name $port] $found"
+            incr pairs
+        }
+    }
+
     set path $work/sbc_${mode}_$corners.arrivals
     set handle [open $path.part w]
     puts $handle [join $lines \n]
     close $handle
     file rename -force $path.part $path
-    puts "views: sbc_${mode}_$corners.arrivals, [expr {[llength $lines] - 1}] clock-to-output arcs at [lindex $budgets 1] fF"
+    puts "views: sbc_${mode}_$corners.arrivals, [expr {[llength $lines] - 1 - $pairs}] clock-to-output arcs and $pairs port-to-port arcs at [lindex $budgets 1] fF"
     exit
 }
 
@@ -351,8 +405,10 @@ set nominal [port_checks $ports]
 # arrivals step above). A liberty arc has one delay table, filled from the late analysis, so a top that reads only the
 # model times its hold checks at the block's outputs with the late delays (23.5 ps later than the layout's early path
 # on scan_out[7] in shift at SS, in run r08). The early view holds the same model, for the top to read with
-# read_liberty -min, with each table moved once more, to the layout's early arrival. The transition tables are kept
-# from write_timing_model.
+# read_liberty -min, with each table moved once more, to the layout's early arrival. The port-to-port arc from
+# link_rst_n to m_axis_tvalid is moved the same way, to the layout's delay from the input to the output: its early
+# delay lies 15 ps below the late one at SS, which the early view would otherwise not show (run r14). The transition
+# tables are kept from write_timing_model.
 set arcs {}
 set arc_pin ""
 set arc_related ""
@@ -367,8 +423,8 @@ foreach line $model {
     if {[regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+);} $line -> cap] && $arc_pin ne ""} {
         dict set pin_caps $arc_pin $cap
     }
-    if {[regexp {timing_type : (\w+);} $line -> arc_type] && [regexp {_edge$} $arc_type]} {
-        if {$arc_type ne "rising_edge"} {
+    if {[regexp {timing_type : (\w+);} $line -> arc_type] && ([regexp {_edge$} $arc_type] || $arc_type eq "combinational")} {
+        if {$arc_type ni {rising_edge combinational}} {
             error "$library: $arc_pin has a $arc_type arc, which the early view does not measure"
         }
         dict set arcs [list $arc_pin $arc_related] 1
@@ -423,7 +479,7 @@ proc move_tables {lines delay} {
         regexp {^\s*pin\("(.*)"\)} $line -> table_pin
         regexp {related_pin : "(.*)";} $line -> table_related
         regexp {timing_type : (\w+);} $line -> table_type
-        if {$table_type ne "rising_edge" || ![regexp {^\s*(cell_rise|cell_fall)\(template_\d+\)} $line -> table]} continue
+        if {$table_type ni {rising_edge combinational} || ![regexp {^\s*(cell_rise|cell_fall)\(template_\d+\)} $line -> table]} continue
         incr index 2
         if {![regexp {^(\s*)values\("(.*)"\);} [lindex $lines $index] -> indent values]} {
             error "$::library: no values under the $table table of $table_pin"

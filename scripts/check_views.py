@@ -16,8 +16,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # slack in the model against the flat layout on the same path
 # the setup and hold checks are the flat layout's own, so the two differ by the model's rounding alone. The
-# clock-to-output tables are moved to the layout's arrivals at the sdc's output load, which this check sets too, so
-# they differ there by the rounding alone. Another load is not checked.
+# clock-to-output tables and the port-to-port arcs' tables are moved to the layout's arrivals and delays at the sdc's
+# output load, which this check sets too, so they differ there by the rounding alone. Another load is not checked.
 TOLERANCE_PS = 2.0
 
 # edges of the floorplan's pin groups
@@ -371,8 +371,8 @@ foreach port $inputs {{
 foreach {{kind delay}} {{hold_output min setup_output max}} {{
     foreach port $outputs {{
         set worst {{}}
-        # clock-to-output paths only: link_rst_n reaches m_axis_tvalid through a gate, which the model gives as an arc
-        # of its own with no clock
+        # clock-to-output paths only: link_rst_n reaches m_axis_tvalid through a gate, which the model gives as a
+        # combinational arc of its own, compared below
         foreach end [find_timing_paths -to $port -path_delay $delay -group_path_count 10 -endpoint_path_count 10] {{
             if {{[$end is_unconstrained] || ![$end is_output_delay]}} continue
             if {{[[[[$end path] start_path] pin] is_top_level_port]}} continue
@@ -389,6 +389,40 @@ foreach {{kind delay}} {{hold_output min setup_output max}} {{
         }}
     }}
 }}
+# port-to-port paths, which the model gives as combinational arcs with no clock: every pair of ports that a path joins
+# without a register, and its delay from the input to the output, late and early, at each edge of the output
+set output_ports {{}}
+foreach port $outputs {{
+    dict set output_ports [get_full_name $port] $port
+}}
+set pairs 0
+foreach port $inputs {{
+    set reached {{}}
+    foreach end [find_timing_paths -from $port -to $outputs -unconstrained -path_delay max -group_path_count 100000 -endpoint_path_count 1] {{
+        if {{[[$end pin] is_top_level_port]}} {{
+            dict set reached [get_full_name [$end pin]] 1
+        }}
+    }}
+    foreach output [dict keys $reached] {{
+        incr pairs
+        # the pair's own exceptions unset, since func declares the hold of link_rst_n to m_axis_tvalid false and
+        # leaves no early path to measure; this comes after every other query of the session
+        unset_path_exceptions -from $port -to [dict get $output_ports $output]
+        foreach delay {{max min}} {{
+            foreach edge {{rise fall}} {{
+                set end [lindex [find_timing_paths -from $port -${{edge}}_to [dict get $output_ports $output] -path_delay $delay \
+                    -unconstrained -group_path_count 1 -endpoint_path_count 1] 0]
+                if {{$end eq ""}} {{
+                    puts "through [get_full_name $port] $output $delay $edge none"
+                    continue
+                }}
+                puts [format "through %s %s %s %s %.4f" [get_full_name $port] $output $delay $edge \
+                    [expr {{([$end data_arrival_time] - [[[$end path] start_path] arrival]) * 1e12}}]]
+            }}
+        }}
+    }}
+}}
+puts "through_pairs $pairs"
 puts "generated $generated"
 """
 
@@ -428,7 +462,7 @@ def wrapper_constraints(sdc_text):
     return kept, clocks
 
 
-def wrapper_script(library, early, netlist, constraints, inputs, outputs):
+def wrapper_script(library, early, netlist, constraints, inputs, outputs, pairs):
     # the late view for setup, the early view for hold, as a top reads them
     lines = [f"read_liberty -max {library}", f"read_liberty -min {early}", f"read_verilog {netlist}",
              "link_design sbc_wrapper", *constraints,
@@ -449,6 +483,17 @@ def wrapper_script(library, early, netlist, constraints, inputs, outputs):
              "proc show {kind clock port end} {",
              "    puts [format \"%s %s %s %s\" $kind $clock $port [expr {$end eq {} ? \"none\" : [format %.4f [expr {[$end slack] * 1e12}]]}]]",
              "}"]
+    # each port-to-port pair of the layout or the model, measured before any budget is set: its delay from the input
+    # to the output, from an input arrival of 0
+    for source, target in sorted(pairs):
+        for delay in ("max", "min"):
+            for edge in ("rise", "fall"):
+                lines += [
+                    f"set end [lindex [find_timing_paths -from [get_ports {{{source}}}] -{edge}_to [get_ports {{{target}}}] "
+                    f"-path_delay {delay} -unconstrained -group_path_count 1 -endpoint_path_count 1] 0]",
+                    f"puts [format \"through %s %s %s %s %s\" {{{source}}} {{{target}}} {delay} {edge} [expr {{$end eq {{}} ? \"none\" : "
+                    f"[format %.4f [expr {{([$end data_arrival_time] - [[[$end path] start_path] arrival]) * 1e12}}]]}}]]",
+                ]
     # the max and min budgets are set apart, so that a port's setup and hold paths each get the layout's own
     for kind, clock, port, slack, arrival, endpoint in inputs:
         delay = "min" if kind.startswith("hold_") else "max"
@@ -473,7 +518,7 @@ def wrapper_script(library, early, netlist, constraints, inputs, outputs):
 
 # ports with an arc in the early view: clock-to-output arcs and the hold checks at inputs, each with its clock
 def model_arcs(path):
-    arcs = {"hold_input": set(), "hold_output": set(), "setup_output": set()}
+    arcs = {"hold_input": set(), "hold_output": set(), "setup_output": set(), "through": set()}
     pin = related = None
     for line in path.read_text().splitlines():
         found = re.match(r'\s*pin\("(.*)"\)', line)
@@ -488,6 +533,8 @@ def model_arcs(path):
             arcs["setup_output"].add((pin, related))
         elif found and found.group(1) in ("hold_rising", "hold_falling"):
             arcs["hold_input"].add((pin, related))
+        elif found and found.group(1) == "combinational":
+            arcs["through"].add((related, pin))
     return arcs
 
 
@@ -511,9 +558,15 @@ def check_liberty(args, work, mode, corner, names, declared):
     outputs = []
     generated = None
     hold_generated = []
+    through = {}
+    through_pairs = None
     for line in text.splitlines():
         words = line.split()
-        if words[:1] in (["input"], ["hold_input"]):
+        if words[:1] == ["through"] and len(words) == 6:
+            through[tuple(words[1:5])] = None if words[5] == "none" else float(words[5])
+        elif words[:1] == ["through_pairs"] and len(words) == 2:
+            through_pairs = int(words[1])
+        elif words[:1] in (["input"], ["hold_input"]):
             inputs.append((words[0], words[1], words[2], float(words[3]), float(words[4]), words[5]))
         elif words[:1] in (["output"], ["hold_output"], ["setup_output"]):
             outputs.append((words[0], words[1], words[2], float(words[3]), float(words[4]), float(words[5]), words[6]))
@@ -524,17 +577,46 @@ def check_liberty(args, work, mode, corner, names, declared):
     kinds = {entry[0] for entry in inputs + outputs}
     if kinds != {"input", "output", "hold_input", "hold_output", "setup_output"} or generated is None:
         raise RuntimeError(f"flat {mode} {corner}: only {sorted(kinds)} of the five path kinds, see {work}/flat_{mode}_{corner}.log")
+    flat_pairs = {key[:2] for key in through}
+    if through_pairs is None or len(flat_pairs) != through_pairs or len(through) != 4 * through_pairs:
+        raise RuntimeError(f"flat {mode} {corner}: port-to-port paths not read in full, see {work}/flat_{mode}_{corner}.log")
+    late_arcs = model_arcs(library)["through"]
+    early_arcs = model_arcs(early)["through"]
     constraints, clocks = wrapper_constraints(sdc_text)
-    script = wrapper_script(library, early, wrapper_netlist(work, names, declared), constraints, inputs, outputs)
+    script = wrapper_script(library, early, wrapper_netlist(work, names, declared), constraints, inputs, outputs,
+                            flat_pairs | late_arcs | early_arcs)
     (work / f"wrapper_{mode}_{corner}.tcl").write_text(script)
     text = run(["sta", "-no_init", "-no_splash", "-exit", str(work / f"wrapper_{mode}_{corner}.tcl")],
                work / f"wrapper_{mode}_{corner}.log")
     model = {}
+    model_through = {}
     for line in text.splitlines():
         words = line.split()
         if words[:1] in (["input"], ["output"], ["hold_input"], ["hold_output"], ["setup_output"]) and len(words) == 4:
             model[(words[0], words[1], words[2])] = None if words[3] == "none" else float(words[3])
+        elif words[:1] == ["through"] and len(words) == 6:
+            model_through[tuple(words[1:5])] = None if words[5] == "none" else float(words[5])
     results = []
+
+    # port-to-port arcs: the same pairs in the layout, the model and its early view, and each delay within the
+    # tolerance, late (the model) and early (the early view)
+    for view, arcs in ((library, late_arcs), (early, early_arcs)):
+        results.append((arcs == flat_pairs, f"{mode} {corner} {view.name}: {len(arcs)} port-to-port arcs, the flat layout "
+                                            f"{len(flat_pairs)} port-to-port paths"
+                        + "".join(f"; {name}: {', '.join(f'{a} -> {b}' for a, b in sorted(found))}"
+                                  for name, found in (("not in the model", flat_pairs - arcs), ("not in the layout", arcs - flat_pairs))
+                                  if found)))
+    for source, target in sorted(flat_pairs | late_arcs | early_arcs):
+        for delay in ("max", "min"):
+            for edge in ("rise", "fall"):
+                key = (source, target, delay, edge)
+                flat, found = through.get(key), model_through.get(key)
+                label = f"{mode} {corner} through     {delay} {edge:4} {source} -> {target}"
+                if flat is None or found is None:
+                    results.append((False, f"{label}: layout {flat} ps, model {found} ps"))
+                    continue
+                results.append((abs(found - flat) <= TOLERANCE_PS,
+                                f"{label}: flat {flat:9.2f} ps  model {found:9.2f} ps  difference {found - flat:+6.2f}"))
     compared = {"hold_input": {}, "hold_output": {}, "setup_output": {}}
     for direction, entries in (("input", inputs), ("output", outputs)):
         for entry in entries:

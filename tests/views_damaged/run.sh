@@ -1,10 +1,11 @@
 #!/bin/bash
 # the views' read-back must fail on damaged views: a copy of the built views with one LEF pin renamed, one GDS pin
 # label moved off its pin, the setup checks of the func SS model made 20 ps larger, the clock-to-output tables of
-# m_axis_tdata[9] in the func FF model made 5 ps smaller, the func FF early view given the func SS early view's
-# delays (a fast view with the slow delays, which hides hold misses at a top), the func SS SDC with adc_valid's setup
-# budget 300 ps larger and the func FF SDC with link_clk's period 200 ps shorter; passes only if
-# scripts/check_views.py fails on each of the seven, and on nothing else
+# m_axis_tdata[9] in the func FF model made 5 ps smaller, the port-to-port arc from link_rst_n to m_axis_tvalid in the
+# func SS model made 5 ps larger, the func FF early view given the func SS early view's delays (a fast view with the
+# slow delays, which hides hold misses at a top), the func SS SDC with adc_valid's setup budget 300 ps larger and the
+# func FF SDC with link_clk's period 200 ps shorter; passes only if scripts/check_views.py fails on each of the eight,
+# and on nothing else
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 views=${1:-$root/build/sbc/views}
@@ -82,6 +83,35 @@ if changed != 2:
 open(sys.argv[1], "w").write("\n".join(lines))
 PY
 
+# liberty: the delay tables of the port-to-port arc from link_rst_n to m_axis_tvalid in the func SS model 5 ps later
+python3 - "$out/views/sbc_func_ss.lib" <<'PY'
+import re, sys
+lines = open(sys.argv[1]).read().split("\n")
+pin = related = kind = table = None
+changed = 0
+for index, line in enumerate(lines):
+    found = re.match(r'\s*pin\("(.*)"\)', line)
+    if found:
+        pin = found.group(1)
+    found = re.search(r'related_pin : "(.*)";', line)
+    if found:
+        related = found.group(1)
+    found = re.search(r"timing_type : (\w+);", line)
+    if found:
+        kind = found.group(1)
+    found = re.match(r"\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(", line)
+    if found:
+        table = found.group(1)
+    value = re.match(r'^(\s*)values\("(.*)"\);', line)
+    if value and pin == "m_axis_tvalid" and related == "link_rst_n" and kind == "combinational" and table in ("cell_rise", "cell_fall"):
+        moved = ",".join(f"{float(number) + 5:.5f}" for number in value.group(2).split(","))
+        lines[index] = f'{value.group(1)}values("{moved}");'
+        changed += 1
+if changed != 2:
+    sys.exit(f"{changed} delay tables of the arc from link_rst_n to m_axis_tvalid found, 2 expected")
+open(sys.argv[1], "w").write("\n".join(lines))
+PY
+
 # early view: the func FF one holds the func SS one's tables under its own name
 sed 's/^library (sbc_func_ss_early) {$/library (sbc_func_ff_early) {/' "$out/views/sbc_func_ss_early.lib" \
     > "$out/views/sbc_func_ff_early.lib"
@@ -104,7 +134,9 @@ lef=$(grep -c -E '^FAIL (.*signal pins against .*not in the netlist: adc_valid_d
     "$out/check.log" || true)
 gds=$(grep -c '^FAIL .*adc_valid (no pin shape under the label)' "$out/check.log" || true)
 lib=$(grep -c '^FAIL func ss input ' "$out/check.log" || true)
-early=$(grep -c '^FAIL func ff hold_' "$out/check.log" || true)
+through=$(grep -c '^FAIL func ss through .*link_rst_n -> m_axis_tvalid' "$out/check.log" || true)
+# the early view with the SS delays fails the hold lines and the port-to-port arc's early delays
+early=$(grep -c -E '^FAIL func ff (hold_|through +min )' "$out/check.log" || true)
 early_output=$(grep -c '^FAIL func ff hold_output ' "$out/check.log" || true)
 late=$(grep -c '^FAIL func ff setup_output ' "$out/check.log" || true)
 late_port=$(grep -c -E '^FAIL func ff setup_output +link_clk +flat .*m_axis_tdata\[9\]$' "$out/check.log" || true)
@@ -112,11 +144,12 @@ sdc_ss=$(grep -c '^FAIL func ss sdc' "$out/check.log" || true)
 sdc_ss_port=$(grep -c -E '^FAIL func ss sdc setup input +adc_valid:' "$out/check.log" || true)
 sdc_ff=$(grep -c '^FAIL func ff sdc' "$out/check.log" || true)
 sdc_ff_port=$(grep -c -E '^FAIL func ff sdc setup output +m_axis_' "$out/check.log" || true)
-other=$((failed - lef - gds - lib - late - early - sdc_ss - sdc_ff))
+other=$((failed - lef - gds - lib - through - late - early - sdc_ss - sdc_ff))
 echo "views_damaged: check_views exit $status, $failed failed lines; lef $lef, gds $gds, func ss model $lib," \
+    "func ss port-to-port arc $through," \
     "func ff model at outputs $late ($late_port at m_axis_tdata[9]), func ff early view $early ($early_output at outputs), func ss sdc $sdc_ss ($sdc_ss_port at adc_valid)," \
     "func ff sdc $sdc_ff ($sdc_ff_port at stream outputs), other $other"
-if [ "$status" -ne 0 ] && [ "$lef" -ge 1 ] && [ "$gds" -ge 1 ] && [ "$lib" -ge 1 ] && [ "$late_port" -eq 1 ] && [ "$early_output" -ge 1 ] \
+if [ "$status" -ne 0 ] && [ "$lef" -ge 1 ] && [ "$gds" -ge 1 ] && [ "$lib" -ge 1 ] && [ "$through" -ge 1 ] && [ "$late_port" -eq 1 ] && [ "$early_output" -ge 1 ] \
     && [ "$sdc_ss_port" -eq 1 ] && [ "$sdc_ff_port" -ge 1 ] && [ "$other" -eq 0 ]; then
     echo "views_damaged: PASS, the read-back failed on each damaged view"
 else
