@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The node carries four copies of ``sbc``, one per return leg. Each copy is a flat hard block with its own clocks, resets, stream port and AHB-Lite slave. The ports and registers are given in :doc:`interface`, and the design in :doc:`specification`. The figures in these notes come from run r08 (``runs/r08-eco-fix.rst``), the layout that the sign-off command signed off (SIGNOFF PASS, ``runs/r08-signoff.txt``), and from the project's own checks on its final layout, unless a line names another run. The committed views are r08's.
+The node carries four copies of ``sbc``, one per return leg. Each copy is a flat hard block with its own clocks, resets, stream port and AHB-Lite slave. The ports and registers are given in :doc:`interface`, and the design in :doc:`specification`. The figures in these notes come from run r08 (``runs/r08-eco-fix.rst``), the layout that the sign-off command signed off (SIGNOFF PASS, ``runs/r08-signoff.txt``), and from the project's own checks on its final layout, unless a line names another run. The committed views are those of run r15 (``runs/r15-clean-signoff.rst``).
 
 Views
 -----

@@ -277,6 +277,16 @@ Layout runs in order. Times are at SS after the stage named, with 5% OCV, 10% on
      - 0
      - 22,847 at 55%
      - ``r14-port-repairs.rst``
+   * - r15
+     - port repairs (commit b524ddf), flow of 735bd83 (balanced chains), views of f0047d0; clean clone, empty build folder
+     - final layout, views, ``make signoff``
+     - +11.7 (sign-off)
+     - 0
+     - shift +4.9, func +9.9
+     - —
+     - 0
+     - 22,851 at 55%
+     - ``r15-clean-signoff.rst``
 
 Function runs of the sign-off command:
 
@@ -363,6 +373,10 @@ Function runs of the sign-off command:
      - every check, ``--record``, on run r14's final layout, ``-j 12``, beside ``make own-checks`` and ``make check-views``
      - SIGNOFF PASS: 29 pass, five not applicable, ``power_mw`` 63.987, setup +13.5 ps, hold +4.3 ps; own checks miss the chain spread (4 against 1) and the read-back misses ``m_axis_tvalid`` in ``shift``
      - ``r14-port-repairs.rst``, ``r14-signoff.txt``
+   * - sbc (r15)
+     - every check, ``--record``, in ``make signoff`` on a clean clone at commit 9087eb3, ``-j 12``
+     - SIGNOFF PASS: 29 pass, five not applicable, ``power_mw`` 63.989, setup +11.7 ps, hold +4.9 ps, mutants 100% and 100%; own checks and the read-back pass
+     - ``r15-clean-signoff.rst``, ``r15-signoff.txt``
 
 Probes:
 
