@@ -377,6 +377,10 @@ Function runs of the sign-off command:
      - every check, ``--record``, in ``make signoff`` on a clean clone at commit 9087eb3, ``-j 12``
      - SIGNOFF PASS: 29 pass, five not applicable, ``power_mw`` 63.989, setup +11.7 ps, hold +4.9 ps, mutants 100% and 100%; own checks and the read-back pass
      - ``r15-clean-signoff.rst``, ``r15-signoff.txt``
+   * - release (r15)
+     - ``--release`` on r15's final layout in a clean clone at commit e314cf7, ``-j 12``
+     - SIGNOFF PASS: 30 pass, four not applicable, nothing open, ``rebuilt`` 9 of 9, ``record`` 16 of 16
+     - ``r15-clean-signoff.rst``, ``r15-release.txt``
 
 Probes:
 

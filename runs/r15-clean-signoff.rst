@@ -93,7 +93,12 @@ The damaged-views test on r15's views failed each of its eight damaged copies wi
 
 The FF early view with the SS delays also fails the port-to-port arc's early delay (132.07 ps in the layout, 256.88 in the damaged view at the rise).
 
+The release run
+---------------
+
+The sign-off command's release run, ``signoff run signoff/sbc.toml --release --out build/signoff/release -j 12``, ran on r15's build folder in a clean clone of commit e314cf7, which holds r15's records and changes no input of the layout or the views. It took 97 minutes (5,803 s) and gave SIGNOFF PASS: 30 pass, frozen, antenna, levels and faults not applicable, nothing open, ``rebuilt`` 9 of 9 (the committed views equal to the ones built), and ``record`` 16 of 16 (every figure equal to ``runs/signoff.csv``). Its figures equal those of the sign-off command in ``make signoff``: ``power_mw`` 63.989, setup +11.7 ps, hold +4.9 ps, 688,483 um of wire (``runs/signoff.csv``). Console: ``r15-release.txt``.
+
 Not done here
 -------------
 
-The sign-off command's release run (``--release``) on r15 was started and stopped within its first checks, since at about 90 minutes it would have ended after this session's landing; it has not been made. CI on these commits was not timed in this run. The read-back compares the views at the mode's 4 fF output load only.
+CI on commit e314cf7 passed in 2,454 s (41 minutes), against the aim of 20 minutes; it was not timed on the later commit that adds the release run's records. The read-back compares the views at the mode's 4 fF output load only.

@@ -10,14 +10,14 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-**The design of commit b524ddf, with five repairs at its ports, is signed off on run r15: `make signoff` from a clean clone gave SIGNOFF PASS, and every own script and the views' read-back passed.** Run r15 is the layout built by the committed flow (commit 735bd83, the chains cut to 2,034 and 2,035 flops) from an empty build folder; its views, built with the views' flow of commit f0047d0, are committed at commit 9087eb3, and `make signoff` ran in the clone at that commit (`runs/r15-clean-signoff.rst`, console `runs/r15-signoff.txt`). The sign-off command's release run (`--release`, about 90 minutes) has not been made on r15, so release 1.1 (below) stays the last release signed off by a release run, and no new release is declared. The repairs are the dropped swap request after `hresetn`, the core reset's run-out that gives every divided domain its reset after any power-up state, the overrun judged through each pair, `m_axis_tvalid` gated by `link_rst_n`, and map and coefficient writes that end OKAY when the far side made them as the core went down; each has a bench or simulation check that fails on release 1.1's RTL. Figures below are r15's.
+**Release 1.2 is signed off.** It is the design of commit b524ddf, with five repairs at its ports, laid out as run r15, with the views of commit 9087eb3; the sign-off command's release run (`signoff run signoff/sbc.toml --release --out build/signoff/release -j 12`) gave SIGNOFF PASS on r15 in a clean clone of commit e314cf7: 30 pass, frozen, antenna, levels and faults not applicable, nothing open, and its `record` check held all 16 figures equal to `runs/signoff.csv` (console `runs/r15-release.txt`). Before it, `make signoff` from a clean clone gave SIGNOFF PASS, and every own script and the views' read-back passed (`runs/r15-clean-signoff.rst`, console `runs/r15-signoff.txt`). Run r15 is the layout built by the committed flow (commit 735bd83, the chains cut to 2,034 and 2,035 flops) from an empty build folder; its views were built with the views' flow of commit f0047d0 and committed at commit 9087eb3, and `make signoff` ran in the clone at that commit. The repairs are the dropped swap request after `hresetn`, the core reset's run-out that gives every divided domain its reset after any power-up state, the overrun judged through each pair, `m_axis_tvalid` gated by `link_rst_n`, and map and coefficient writes that end OKAY when the far side made them as the core went down; each has a bench or simulation check that fails on release 1.1's RTL. Figures below are r15's. Release 1.1 (below) was signed off by its release run on r11.
 
 | Closed | Open |
 |---|---|
-| sign-off command on r15 in `make signoff`: SIGNOFF PASS, 29 pass; `power_mw` 63.989 (68.0), setup +11.7 ps, hold +4.9 ps, coverage 96.3% and 93.9%, mutants 100% and 100% with the current bench (r14's run, before the bench's slowed core_clk part: 100% and 95.0%) | the release run (`--release`) on r15 |
-| own checks on r15: floorplan script with eight chains of 2,034 and 2,035 flops (spread 1), all shifted with no error in 3,059 cycles; clock script core_clk latest 318.9 ps at SS (350), div2 368.4 and div4 308.4 (420), core skew 53.3 ps at SS and 34.0 at FF; four-state reset 0 of 649 unknown; divider phase 570 resets | register clock gating and threshold-voltage recovery are not built |
-| crossing skew over every pair on r15: core to div2 70.2 ps at SS and 46.6 at FF (114 and 194 pairs), core to div4 14.4 and 3.4 ps | CI time 2,248 s at bba9f59 against the aim of 20 minutes, not timed since |
-| views: each register's clock-to-output table comes from register paths only, and the port-to-port arc from `link_rst_n` to `m_axis_tvalid` is anchored to the layout's late and early delays; the read-back compares every arc, that one included, and passes on r15 with every arc within 0.00 ps; it fails 12 lines on r14's first views, and the damaged-views test fails on each of its eight damaged copies | the AHB table's "about 5 to 40 hclk cycles" for a map or coefficient access, where 4 to 7 were measured |
+| sign-off command on r15 in `make signoff`: SIGNOFF PASS, 29 pass; `power_mw` 63.989 (68.0), setup +11.7 ps, hold +4.9 ps, coverage 96.3% and 93.9%, mutants 100% and 100% with the current bench (r14's run, before the bench's slowed core_clk part: 100% and 95.0%); the release run on r15: SIGNOFF PASS, 30 pass, nothing open, `record` 16 of 16 | register clock gating and threshold-voltage recovery are not built |
+| own checks on r15: floorplan script with eight chains of 2,034 and 2,035 flops (spread 1), all shifted with no error in 3,059 cycles; clock script core_clk latest 318.9 ps at SS (350), div2 368.4 and div4 308.4 (420), core skew 53.3 ps at SS and 34.0 at FF; four-state reset 0 of 649 unknown; divider phase 570 resets | CI at commit e314cf7 passed in 2,454 s (41 minutes), against the aim of 20 minutes |
+| crossing skew over every pair on r15: core to div2 70.2 ps at SS and 46.6 at FF (114 and 194 pairs), core to div4 14.4 and 3.4 ps | the AHB table's "about 5 to 40 hclk cycles" for a map or coefficient access, where 4 to 7 were measured |
+| views: each register's clock-to-output table comes from register paths only, and the port-to-port arc from `link_rst_n` to `m_axis_tvalid` is anchored to the layout's late and early delays; the read-back compares every arc, that one included, and passes on r15 with every arc within 0.00 ps; it fails 12 lines on r14's first views, and the damaged-views test fails on each of its eight damaged copies | |
 | specification, interface and integration notes state the repaired behaviour, the `link_rst_n` minimum of 16 ns, and the tone figures over every phase (`model/tone_phases.py`) | |
 
 ## Release 1.1
@@ -59,7 +59,7 @@ The SRAM models charge 1.345 pJ on every edge of every SRAM clock pin, whatever 
 
 Power figures rest on the SRAMs' typical-only Liberty and on the power settings' fixed 3 mW per SRAM, so they are estimates, as the sign-off command notes. The groups are `scripts/power_breakdown.tcl` and `scripts/power_breakdown.py` on the `power` check's own folder, as `runs/p03-power-breakdown.rst` describes.
 
-Release 1.0 still builds from its commit: run r10, `make finish` at commit 68ceec6 from an empty build folder, gave a LEF and Liberty equal byte for byte to release 1.0's committed ones and `power_mw` 82.245 again (`runs/p03-power-breakdown.rst`). The views under `views/` are now run r15's (the LEF equal to release 1.1's); release 1.1's Liberty views are those of commit 3710791, and release 1.0's those of commit 68ceec6, and doc/integration.rst says what changed in the LEF.
+Release 1.0 still builds from its commit: run r10, `make finish` at commit 68ceec6 from an empty build folder, gave a LEF and Liberty equal byte for byte to release 1.0's committed ones and `power_mw` 82.245 again (`runs/p03-power-breakdown.rst`). The views under `views/` are run r15's, release 1.2's (the LEF equal to release 1.1's); release 1.1's Liberty views are those of commit 3710791, and release 1.0's those of commit 68ceec6, and doc/integration.rst says what changed in the LEF.
 
 ## Release 1.0
 
@@ -105,9 +105,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks the reference model and its case files, runs the sign-off command on the sources (`signoff run signoff/sbc.toml --only lock,design,bench,coverage,mutants`, at `-j 8`), the divider phase and four-state reset simulations, the flow through global placement and scan stitching with its own checks, `signoff run --early` on the placed database, and the floorplan and scan script. The parts run side by side (`make -j 5`). CI on a clean checkout of commit bba9f59 passed in 2,248 s (37 minutes), and at commit 68ceec6, the last commit of release 1.0's records, in 2,120 s (35 minutes), and the landing before it in 3,512 s (59 minutes); a clean clone of commit 6ad397f with the same Makefile had run `.ci/run` with an empty HOME in 4,283 s beside r08's ECO stage on this machine. With the function checks at `-j 8` the mutants took 2,247 s (3,580 at `-j 4` in r07's CI); the layout part bounds CI: synthesis 5 minutes, floorplan and grid 4, placement 45 at 4 threads, stitching 8 and its checks 9. The aim of 20 minutes is not met. Placement at 8 threads took 32 minutes, nearly all of it in global placement at 1.4 cores on average, so threads do not shorten it, and its timing-driven mode takes about 24 of its 30 minutes; without it the placement missed the clock by 879 ps (`runs/p01-repeatability.rst`); the mutants alone take about 300 core-minutes. Neither has been cut, since that would weaken a check or check a placement that the flow does not build.
+It checks the reference model and its case files, runs the sign-off command on the sources (`signoff run signoff/sbc.toml --only lock,design,bench,coverage,mutants`, at `-j 8`), the divider phase and four-state reset simulations, the flow through global placement and scan stitching with its own checks, `signoff run --early` on the placed database, and the floorplan and scan script. The parts run side by side (`make -j 5`). CI on a clean checkout of commit e314cf7 passed in 2,454 s (41 minutes), at commit bba9f59 in 2,248 s (37 minutes), and at commit 68ceec6, the last commit of release 1.0's records, in 2,120 s (35 minutes), and the landing before it in 3,512 s (59 minutes); a clean clone of commit 6ad397f with the same Makefile had run `.ci/run` with an empty HOME in 4,283 s beside r08's ECO stage on this machine. With the function checks at `-j 8` the mutants took 2,247 s (3,580 at `-j 4` in r07's CI); the layout part bounds CI: synthesis 5 minutes, floorplan and grid 4, placement 45 at 4 threads, stitching 8 and its checks 9. The aim of 20 minutes is not met. Placement at 8 threads took 32 minutes, nearly all of it in global placement at 1.4 cores on average, so threads do not shorten it, and its timing-driven mode takes about 24 of its 30 minutes; without it the placement missed the clock by 879 ps (`runs/p01-repeatability.rst`); the mutants alone take about 300 core-minutes. Neither has been cut, since that would weaken a check or check a placement that the flow does not build.
 
-`make place`, `make cts`, `make route`, `make eco`, `make eco_fix` and `make finish` build the layout stage by stage under `build/sbc/`, each from the previous stage's saved database, and a stage is redone when its inputs' content changes. The ECO stage plans the tree trims on the routed layout in a session for each mode, repairs hold in `func` and then in `shift` at FF to a 15 ps margin, and routes the block again. The `eco_fix` stage extracts that layout in a session of its own, upsizes crossing-leaf buffers of more than 20 registers, moves scan-enable loads that lie more than 60 um from their leaf buffer to a near leaf, repairs `shift` hold at SS and FF to a 10 ps margin, routes every net again in detail from its guides, and reports each mode at SS and FF as the sign-off command reads them. `make finish` fills the block and writes the final database, DEF and GDS. `make views` builds the hand-off views from the final database, among them a self-contained SDC for each mode and corner (`func_ss.sdc`, `func_ff.sdc`, `shift_ss.sdc`, `shift_ff.sdc`) written from the extracted layout's timing session, and reads them back (`make check-views`; `make check-views-damaged` shows the read-back failing on damaged copies). `make signoff` rebuilds everything from a clean checkout to the views, runs the whole sign-off with `--record`, then `make own-checks` (the floorplan and clock scripts on the final database at SS and FF, the scan shift simulation, and the four-state reset and divider phase simulations) and `make check-views`. In run r15, from a clean clone with an empty build folder, `make finish` took 169 minutes, the views 22 at `make -j 10`, and `make -j 5 signoff SIGNOFF_J=12` then ran the sign-off command in about 90 minutes, then the own checks and the read-back, 115 minutes in all, and `make` exited 0. In run r12, from a clean clone, `make finish` took 133 minutes and `make -j 5 signoff SIGNOFF_J=8` then took 106 minutes (the views, the sign-off command, the own checks and the read-back), and the release run took 68 minutes at `-j 6`. In run r09, `make signoff` from an empty build folder took about 3 hours 20 minutes on this machine: `make finish` 113 minutes, the views about 9 at `make -j 5`, the sign-off command 69 at `-j 10`, the own checks and the read-back 11. In run r08, `make signoff` with the layout already built took 140 minutes: the sign-off command 120 at `-j 10`, then the own checks and the views' read-back 20. In run r07, `make finish` took 233 minutes from an empty build folder (placement 41, routing 64 and the ECO 80 at 12 threads), the views 10 at `make -j 8`, the function checks of the sign-off command 64 at `-j 3` beside the layout, and the own checks about 20; in run r08 the `eco_fix` stage took about 70 minutes (extraction 10, repair 17, detailed route 39 with its pin access) and the finish 12.
+`make place`, `make cts`, `make route`, `make eco`, `make eco_fix` and `make finish` build the layout stage by stage under `build/sbc/`, each from the previous stage's saved database, and a stage is redone when its inputs' content changes. The ECO stage plans the tree trims on the routed layout in a session for each mode, repairs hold in `func` and then in `shift` at FF to a 15 ps margin, and routes the block again. The `eco_fix` stage extracts that layout in a session of its own, upsizes crossing-leaf buffers of more than 20 registers, moves scan-enable loads that lie more than 60 um from their leaf buffer to a near leaf, repairs `shift` hold at SS and FF to a 10 ps margin, routes every net again in detail from its guides, and reports each mode at SS and FF as the sign-off command reads them. `make finish` fills the block and writes the final database, DEF and GDS. `make views` builds the hand-off views from the final database, among them a self-contained SDC for each mode and corner (`func_ss.sdc`, `func_ff.sdc`, `shift_ss.sdc`, `shift_ff.sdc`) written from the extracted layout's timing session, and reads them back (`make check-views`; `make check-views-damaged` shows the read-back failing on damaged copies). `make signoff` rebuilds everything from a clean checkout to the views, runs the whole sign-off with `--record`, then `make own-checks` (the floorplan and clock scripts on the final database at SS and FF, the scan shift simulation, and the four-state reset and divider phase simulations) and `make check-views`. In run r15, from a clean clone with an empty build folder, `make finish` took 169 minutes, the views 22 at `make -j 10`, and `make -j 5 signoff SIGNOFF_J=12` then ran the sign-off command in about 90 minutes, then the own checks and the read-back, 115 minutes in all, and `make` exited 0. The release run on r15 took 97 minutes at `-j 12`. In run r12, from a clean clone, `make finish` took 133 minutes and `make -j 5 signoff SIGNOFF_J=8` then took 106 minutes (the views, the sign-off command, the own checks and the read-back), and the release run took 68 minutes at `-j 6`. In run r09, `make signoff` from an empty build folder took about 3 hours 20 minutes on this machine: `make finish` 113 minutes, the views about 9 at `make -j 5`, the sign-off command 69 at `-j 10`, the own checks and the read-back 11. In run r08, `make signoff` with the layout already built took 140 minutes: the sign-off command 120 at `-j 10`, then the own checks and the views' read-back 20. In run r07, `make finish` took 233 minutes from an empty build folder (placement 41, routing 64 and the ECO 80 at 12 threads), the views 10 at `make -j 8`, the function checks of the sign-off command 64 at `-j 3` beside the layout, and the own checks about 20; in run r08 the `eco_fix` stage took about 70 minutes (extraction 10, repair 17, detailed route 39 with its pin access) and the finish 12.
 
 Tools the project needs, all used where they are installed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU Make, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (its LEF, Liberty and GDS are read in place and never copied).
 
